@@ -1,0 +1,40 @@
+// ===========================================================================
+// fakeram7_64x256.v : simulation model of the 64x256 SRAM macro
+// ===========================================================================
+
+// The kit ships only an empty stub for this macro. Reads return the old word
+// on a write. With ce low the output holds. +sram_fault=PATH sticks bit 0 of
+// word 0 at 1 in the instance whose path ends in PATH, for BIST tests.
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+  reg         faulty;
+  string      fault_path;
+  string      own_path;
+
+  initial begin
+    faulty = 1'b0;
+    own_path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      if (fault_path.len() <= own_path.len())
+        if (own_path.substr(own_path.len() - fault_path.len(), own_path.len() - 1) == fault_path)
+          faulty = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= (faulty && addr_in == 6'd0) ? (wd_in | 256'd1) : wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -268,7 +268,8 @@ byte ``s * C + j``.
 =====
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
-register. ``tap_trst_n`` resets the controller to Test-Logic-Reset at once and
+register. The instruction register captures 0001 in Capture-IR.
+``tap_trst_n`` resets the controller to Test-Logic-Reset at once and
 releases it without a synchroniser, so the first rising edge of TCK after the
 release is already decoded. TDO changes on the falling edge of TCK.
 
@@ -319,10 +320,12 @@ The SRAMs of a slice are numbered m = 0 to 8: point memories 0 and 1, weight
 memory 2, row queue 3 (channels 0 to 31) and 4 (channels 32 to 63), tile bank 0
 low and high halves 5 and 6, tile bank 1 low and high halves 7 and 8.
 
-The request must fall before the next run can start. ``done`` and ``fail`` are
-cleared when a run starts, ``refused`` when a run starts or another request is
-refused. A run is started only by a rising edge seen after reset, so a request
-that is already high when ``rst_n`` is released starts nothing.
+The request must fall before the next run can start. A request edge that
+arrives while a run is in progress is refused, and the run goes on. ``done``
+and ``fail`` are cleared when a run starts. ``refused`` is set when a request
+edge is refused and cleared when a run starts. A run is started only by a
+rising edge seen after reset, so a request that is already high when ``rst_n``
+is released starts nothing.
 
 5.3 Status snapshot
 -------------------
@@ -371,8 +374,9 @@ contents are kept.
 ``tap_trst_n`` is asynchronous in both directions and has no minimum length
 beyond one TCK period. It puts the controller in Test-Logic-Reset, selects
 IDCODE and clears both request bits. It has no effect on ``clk`` logic: a BIST
-run in progress finishes, and its result is read after the next request. Five
-TCK cycles with TMS high reset the controller in the same way.
+run in progress finishes, and its ``done`` and ``fail`` bits can then be read
+through MBIST_STATUS as usual. Five TCK cycles with TMS high reset the
+controller in the same way.
 
 7 Ports of pfn_slice
 ====================

@@ -1,0 +1,200 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+=============
+Design Review
+=============
+
+1 Review
+========
+
+Before any design work the plan of Jacana-PFN was reviewed by reviewers who
+had no part in it, against the requirements and the plan alone. Concrete cases
+were worked through the plan step by step: throughput and tile sizes, readout
+order, merge hazards, resets, malformed packets, mode changes, and timing
+budgets across the hierarchy and the corners. Only faults shown by a failing
+case were kept. Rows R1 to R11 come from that review. A second review of the
+plan with those fixes in place found S1 to S6. A later change to the
+architecture is reviewed in the same way.
+
+A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
+the block or misses a target, and minor when it only misplaces a budget or a
+margin. Every fix is part of the Jacana-PFN Specification. The runs named
+below are the testbench runs of its section 12 and the flow's timing and
+synthesis runs.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A tile sent whole to one slice holds the sorted stream once the slice's
+       512-point buffer is full. Tiles of N points then need
+       ``max(2.5, 20 (1 - 512 / N))`` cycles a point, over 2.692 from N = 592
+       and about 16 at the average tile of 2,540 points.
+     - Serious
+     - Tiles are dispatched in pieces that close at the first chunk boundary
+       after a beat threshold (128 by default) and rotate over the slices. The
+       spine stages combine the copies by a byte-wise maximum. A tile-close
+       beat goes to every slice holding a piece as soon as the stream leaves
+       the tile, because two slices waiting for each other's next piece would
+       otherwise never close their tiles.
+     - workload (``cycles_per_kpoint`` at most 2692), split
+   * - R2
+     - With the evictor at the east end, a read to column c+1 returns two
+       cycles before a read to column c, so one bubble does not keep their
+       words apart. Zero cells written straight into the egress overtook real
+       ones.
+     - Serious
+     - The evictor sits at the west end and every read moves east with its
+       data, one stage a cycle, so all answers reach the egress the same
+       number of cycles after the read leaves the evictor. A zero tile is a
+       read with an empty mask.
+       Each slice's tile-done is a pulse that the evictor counts.
+     - readout
+   * - R3
+     - Row A for cell X reads in cycle 0 and writes in cycle 3. Row B for X
+       reads in cycle 2, gets the word from before A and overwrites A. A
+       compare on the 6-bit cell alone also forwarded the last row of one tile
+       into the first row of a later tile in the same bank.
+     - Serious
+     - Forwarding compares the cell and the bank bit. With merges on even
+       cycles only (S1) the single merge in flight at a read is the one
+       started two cycles earlier, and its registered result is taken. Read to
+       merged write is 3 cycles.
+     - merge (``merge_latency_cycles`` at most 4)
+   * - R4
+     - A chunk whose tile lies at or beyond the canvas size was queued, never
+       evicted, and its bank never freed. After ``rst_n`` alone in mid-packet
+       the next point beat was decoded as a header.
+     - Serious
+     - Such chunks are dropped and counted under the range rule, against the
+       size latched for their frame (S3), so no queued tile lies beyond the
+       walk. ``pt_tuser`` marks header beats, and after a reset every beat
+       before the first header is counted as stray.
+     - errors, reset (a reset in mid-packet, then clean traffic)
+   * - R5
+     - TAP registers with a synchronous reset were undefined while ``tck`` was
+       stopped. A request level still high after a core reset started BIST
+       again and overwrote the weights and the canvas.
+     - Serious
+     - The TAP's registers reset asynchronously on ``tap_trst_n``. A run
+       starts only on a rising edge of the synchronised request, with the
+       detector's previous value reset to 1. Both streams are closed during a
+       run, and the loss of every SRAM's contents is specified.
+     - bist, reset, four-state reset simulation with ``tck`` stopped
+   * - R6
+     - The slices leave reset through registered stages, so a beat accepted
+       just after the release could be lost with its credits. Credits returned
+       while the reset was asserted could push a counter past 256.
+     - Serious
+     - Each slice returns a registered ``rst_done``, and ``pt_tready`` opens
+       only when all eight are high. The minimum reset length of 32 cycles
+       covers the stages and the credits in flight.
+     - reset (minimum length, alone and together, an access in the first
+       cycle after the release), gate-level runs from random states
+   * - R7
+     - The tile order queue held only tile and slice, so after a frame end
+       with tiles still in flight a tile of the next frame matched the walk of
+       the current one.
+     - Serious
+     - The queue carries frame-end markers, and the evictor matches only
+       entries of the frame it is walking.
+     - config (a frame that starts while the previous one is evicted)
+   * - R8
+     - A requantizer in every column (a 20 by 16-bit multiply each) costs
+       about 64,000 cells a slice against the estimate of 38,000, and each is
+       busy 2 cycles in 20.
+     - Serious
+     - Four requantizers serve all columns. They are fed from a capture
+       register of 32 accumulators and clear it in 8 cycles of every 10.
+     - cell count by unit at the first synthesis
+   * - R9
+     - The SRAMs need 50 ps of hold at every corner, and a register at FF
+       gives 34 to 42 ps, so about 2,000 pins a slice would need hold buffers
+       at the macros' crowded pin edges.
+     - Minor
+     - The SRAM clock pins are placed about 30 ps early on the tree, and the
+       hold buffers that remain are counted.
+     - hold at FF after the clock tree, with the hold-buffer count
+   * - R10
+     - The budgets left out the derate on about 400 ps of clock path that is
+       not common to launch and capture, which costs about 20 ps on
+       top-to-slice and port paths.
+     - Minor
+     - The timing budgets give usable figures of about 640, 370 and 200 ps.
+     - setup slack at SS after the clock tree
+   * - R11
+     - ``tap_tdo`` changes on the falling edge of TCK, and a 50% output delay
+       against the rising edge leaves nothing inside.
+     - Minor
+     - The budget is taken against the falling edge that launches the output,
+       and the constraints state the reason.
+     - sign-off timing in all three modes
+   * - S1
+     - A merge for a cell in flight skipped its tile read, which broke the
+       single-port schedule and the forwarding window once a backlogged queue
+       drained back to back. Rows X, X, Y and Z starting in cycles 0, 1, 2 and
+       4 put the second X's write on Z's read in cycle 4, and Y's read had two
+       merges of X to forward from.
+     - Serious
+     - Merges start only on even cycles of a free-running phase bit, whether
+       or not their cell is in flight. Reads fall on even cycles and writes on
+       odd ones, and only one merge can be in flight at a read.
+     - merge
+   * - S2
+     - Synchronous resets did not reach registers behind closed clock gates.
+       With ``cv_tready`` low across a reset, the egress slots kept their old
+       words and flags.
+     - Serious
+     - Every clock gate's functional enable is ORed with its active local
+       reset. The minimum reset length covers the gate.
+     - reset (a reset with ``cv_tready`` low and both slots full)
+   * - S3
+     - The ingress and the evictor read the canvas size from the control
+       register at different times, so a size change applied to different
+       frames in each, and the walk disagreed with the range check.
+     - Serious
+     - The ingress latches the size at the start of each frame, at its first
+       chunk or frame end, and the size travels with every entry of the tile
+       order queue. The evictor uses only that value.
+     - config
+   * - S4
+     - A packet cut short could not be dropped whole, because its first beats
+       were already in a slice.
+     - Serious
+     - The ingress holds each packet in flip-flops until its last beat has
+       been checked, in two buffers of 17 beats so that one fills while the
+       other drains. Configuration packets are limited to 16 data beats.
+     - errors
+   * - S5
+     - A BIST request during traffic withdrew ``cv_tvalid`` in mid-frame, and
+       the stream then resumed with March data as canvas.
+     - Serious
+     - A request starts a run only when the block is idle (no frame open, the
+       ingress, every slice, the tile order queue and the egress empty, and
+       both tile banks of every slice free). Otherwise it is refused and the
+       refusal is reported in MBIST_STATUS.
+     - bist
+   * - S6
+     - A synchronised release of ``tap_trst_n`` made the TAP miss its first
+       TCK edges, so a tester that releases the reset and then drives TMS 0,
+       1, 0, 0 did not reach Shift-DR.
+     - Minor
+     - The TAP's registers reset asynchronously with no release synchroniser,
+       so the first edge after the release is decoded. The fault is minor
+       because five TCK cycles with TMS high recover the TAP and no data is
+       at risk.
+     - tap

@@ -1,0 +1,862 @@
+.. ===========================================================================
+.. specification.rst : Jacana-PFN design specification
+.. ===========================================================================
+
+========================
+Jacana-PFN Specification
+========================
+
+1 Design
+========
+
+Jacana-PFN is the pillar feature encoder and bird's-eye-view scatter block of
+the lidar SoC. Pillars of lidar points arrive sorted by canvas tile on a
+128-bit AXI4-Stream. Every point is turned into 64 INT8 channels by a linear
+layer, the maximum over each pillar is kept, and the result is merged into a
+canvas of 64-channel cells. Finished tiles leave in raster order on a 512-bit
+AXI4-Stream, one cell per beat, and tiles that received no pillar leave as
+zeros.
+
+The work is spread over eight identical hardened slices under one top level.
+The top hands each tile out in pieces to the slices in rotation, and every
+slice merges its points into its own copy of the tile. The copies are combined
+by a byte-wise maximum on the way out. The rotation follows the eight engines
+of *A Possible 100 MSPS Altera FPGA FFT Processor* (section 3, figures 6 and
+7), which are started in turn and read out in the same order.
+
+Everything visible at the ports and registers, the arithmetic included, is
+given in the Jacana-PFN Interface Specification, which is binding. This
+document describes the design behind it and is the basis for the RTL, the
+testbench, the constraints and the layout. The names below are fixed.
+
+==============================  ==========================================================
+Item                            Name
+==============================  ==========================================================
+Top level, one in the SoC       ``jacana_pfn``
+Hardened partition              ``pfn_slice``, instances ``u_slice_0`` to ``u_slice_7``
+Core clock                      ``clk``, 1.4 GHz
+TAP clock                       SDC clock ``tck`` on port ``tap_tck``, 50 MHz, asynchronous
+Modes                           ``func``, ``shift`` (scan shift), ``bist`` (memory BIST)
+Sizing parameter                ``COLUMNS``, MAC columns per slice, 32 (accepted 8 to 32)
+Slice port prefixes             ``dp_`` dispatch, ``rd_`` readout, ``bist_``, ``scan_``
+==============================  ==========================================================
+
+The block is built in ASAP7 and holds 72 SRAMs and an estimated 334,000 cells
+(38,000 in each slice and 30,000 in the top). The cell counts are estimates,
+to be measured at the first synthesis.
+
+2 Throughput and sizing
+=======================
+
+2.1 Clock
+---------
+
+The load is a frame of 10.4 M points (eight lidars, ten sweeps) every 20 ms.
+At 1.4 GHz a frame has 28.0 M cycles, which allows 2.692 cycles per point. A
+point needs 640 multiply-accumulates (10 features for each of 64 channels).
+
+2.2 Column count
+----------------
+
+A weight word holds 32 bytes and a point takes 20 words (Jacana-PFN Interface
+Specification, section 4.1). A slice with ``COLUMNS`` columns spends
+``S = ceil(32 / COLUMNS)`` cycles on a word, so a point takes ``20 S`` cycles
+in one slice and ``2.5 S`` cycles in the block. The table below gives the
+figures for the accepted range.
+
+===============  ===============  ============================  =========================
+COLUMNS          Cycles per word  Cycles per point, one slice   Cycles per point, block
+===============  ===============  ============================  =========================
+32               1                20                            2.5
+16 to 31         2                40                            5.0
+11 to 15         3                60                            7.5
+8 to 10          4                80                            10.0
+===============  ===============  ============================  =========================
+
+Only 32 columns meet the load. The 2.692 cycles per point then leave 7.7% over
+the arrays' 2.5 cycles, which must cover headers, tile hand-over, rotation
+stalls and configuration. Fewer columns are accepted so that a trial
+synthesis can shrink the slice if the cell count requires it.
+
+2.3 Tile pieces
+---------------
+
+Tiles differ greatly in size. 10.4 M points on the largest canvas (512 x 512
+cells, 4,096 tiles) average 2,540 points a tile, and a slice buffers 512
+points (256 beats of two). If a whole tile went to one slice, the sorted
+stream would wait on that slice for 20 cycles a point once its buffer was
+full. For tiles of N points the block would take
+``max(2.5, 20 (1 - 512 / N))`` cycles a point, which exceeds 2.692 at
+N = 592 and comes to about 16 at the average tile.
+
+Tiles are therefore split into pieces. A piece closes at the first chunk
+boundary after a threshold of beats, and the tile's next piece goes to the
+next slice in the rotation. Every slice then receives one eighth of the points
+whatever the tile sizes, and a dense tile lies in up to eight slices, or goes
+round the rotation again. The threshold is a field of the control register
+with a default of 128 beats. That is about half of a point buffer, so the next
+piece for a slice can arrive while it still works on the last one. A piece is
+at most 16 beats longer than the threshold.
+
+3 Structure
+===========
+
+3.1 Block diagram
+-----------------
+
+The top logic lies in an east-west spine between two rows of four slices.
+Points enter at the west end, where the ingress checks each packet and the
+dispatcher hands chunks to the slices over a dispatch bus that runs east
+through four spine stages. Each slice forms the features, runs the MAC array
+and the requantizers, keeps the running maximum of each chunk and merges it
+into a tile bank.
+The evictor at the west end sends cell reads that travel east through the
+same stages, each stage adds its two slices' copies by a byte-wise maximum,
+and the canvas leaves through the egress at the east end.
+
+Slices 0, 2, 4 and 6 lie north of the spine from west to east and are placed
+R0. Slices 1, 3, 5 and 7 lie south of it and are mirrored about the x axis
+(MX), so every copy faces the spine with its south edge. Spine stage k serves
+slices 2k and 2k+1, and the rotation moves east two slices at a time.
+
+The top's units are listed in the table below.
+
+=====================  =======================================================================
+Unit                   Function
+=====================  =======================================================================
+``pfn_ingress``        Point stream skid buffer with a registered ``pt_tready``, store-and-forward
+                       packet buffers, header decode, drop rules and error counters, frame start
+                       and canvas size, control register
+``pfn_dispatch``       Piece rotation over slices 0 to 7, one credit counter per slice, tile-close
+                       beats, pushes to the tile order queue, configuration barrier
+``pfn_spine_stage``    Four instances, ``u_spine_0`` to ``u_spine_3``. One register stage per slice
+                       column for the dispatch bus, the read requests and the handshakes, and the
+                       byte-wise maximum of the readout words
+``pfn_evict``          Tile order queue, raster walk, zero tiles, per-slice tile-done counters,
+                       cell reads against egress credits
+``pfn_egress``         512-bit FIFO and two output slots at the east end
+``pfn_tap``            IEEE 1149.1 TAP on ``tck`` with IDCODE, BYPASS, MBIST and status registers
+``pfn_mbist_ctrl``     ``clk`` side of the TAP handshakes: BIST start and result, status snapshot
+Wrappers               ``pfn_reset_sync``, ``pfn_sync``, ``pfn_clock_gate``, ``pfn_sram_256x64``,
+                       ``pfn_sram_64x256``
+=====================  =======================================================================
+
+Every SRAM, clock gate and synchroniser is instantiated through its wrapper.
+Most of the top's cells are the readout maxima and registers in the spine
+stages, the egress FIFO, the ingress packet buffers and the dispatch bus.
+
+4 Ingress and dispatch
+======================
+
+4.1 Ingress
+-----------
+
+The point stream is registered at the west edge. ``pt_tready`` is driven from
+a register, and a skid buffer takes the beat that can arrive in the cycle
+after it falls. Each packet is then held in flip-flops until its last beat has
+been checked, in one of two buffers of 17 beats of 128 bits, so one buffer
+fills while the other drains to the dispatcher. A packet that breaks a rule of
+the Jacana-PFN Interface Specification (section 2.4) is dropped whole and
+counted, and never reaches a slice. A header beat always starts a new packet,
+and after a reset the ingress waits for the first header, counting the beats
+before it as stray. Configuration packets are limited to 16 data beats so that
+each fits one buffer.
+
+A frame opens with its first accepted chunk or frame end after a reset or a
+frame end. At that point the ingress latches the canvas width and height from
+the control register, and the range rule checks every chunk of the frame
+against the latched values. The order rule compares each chunk's tile index
+with the last accepted chunk of the frame. The size travels with the packet to
+the dispatcher and from there into every entry of the tile order queue, so the
+ingress and the evictor always use the same size for a frame.
+
+The control register (address 0x70) is held in the ingress and is written as
+soon as a configuration packet has passed the checks, ahead of the barrier of
+section 4.5. Its fields set only the size of frames that open later and the
+spreading of chunks over the slices, so writing it early changes nothing at
+the ports. It must not wait for the barrier, because the ingress may already
+be checking the first chunk of the next frame, which has to take the new size.
+
+4.2 Pieces and rotation
+-----------------------
+
+The dispatcher follows these rules.
+
+#. A rotation pointer names the slice for the next piece. It is slice 0 after
+   reset and advances by one, modulo 8, each time a piece starts.
+#. A piece starts at the first chunk of a tile, and at a later chunk of the
+   same tile once the beats sent in the current piece (headers and point
+   pairs) have reached the threshold.
+#. A chunk goes to one slice, as its header beat (kind 0) followed by its
+   point pairs (kind 1). A chunk is never split.
+#. A slice that receives a second piece of a tile it still holds continues the
+   tile in the same bank.
+#. A configuration packet ends neither the piece nor the tile.
+
+The dispatch bus carries kind, address and data to one slice (or to all, for
+configuration) and moves east one spine stage a cycle. ``dp_credit``,
+``dp_idle``, ``rd_tile_done``, ``rst_done`` and the BIST results move west
+through the same stages.
+
+4.3 Credits
+-----------
+
+The dispatcher keeps one counter per slice for its 256-entry point buffer. The
+counter is 256 after reset, falls by one for every header, point pair or tile
+close sent, and rises by one for every ``dp_credit`` pulse. A beat is sent only
+when its slice's counter is above zero, so a full slice stalls the stream
+through the ingress. Configuration words take no credit.
+
+4.4 Tile close and the tile order queue
+---------------------------------------
+
+When the stream leaves a tile, through a chunk of a later tile or a frame end,
+the dispatcher sends a tile-close beat (kind 2) to every slice that holds a
+piece of the tile, before any beat of the next tile. It then pushes the entry
+(tile index, slice mask, canvas width, canvas height) into the tile order
+queue. A frame end pushes a frame-end marker with the frame's size after the
+last tile's entry.
+
+The tile close follows the tile's last points through the slice's point buffer
+and pipeline, so the slice knows exactly when the tile is complete. Tiles are
+closed as soon as the stream moves on, and they are dispatched and evicted in
+the same raster order. Every slice therefore reaches the close of the oldest
+open tile before anything later, and the oldest unfinished tile can always
+complete.
+
+The queue stalls the dispatcher when it is full. The oldest entry can always
+be evicted, so a full queue only slows the stream, and its depth is a matter
+of throughput. It holds at least 16 entries, one for each tile bank of the
+eight slices.
+
+4.5 Configuration barrier
+-------------------------
+
+A configuration packet waits in the dispatcher until all eight credit counters
+are back at 256 and every slice reports ``dp_idle`` in the same cycle. Because
+``dp_idle`` falls no later than the credit of the entry that caused the work
+and travels back alike, this means that every chunk dispatched before the
+packet has been merged. The data beats then go to all slices as configuration
+words (kind 3), beat k to address start + k. The point stream stalls behind
+the barrier. A slice applies a word on arrival and writes a weight word into
+its weight SRAM when the high half arrives.
+
+5 Readout and eviction
+======================
+
+5.1 Raster walk
+---------------
+
+The evictor lies at the west end of the spine. It walks each frame's canvas in
+raster order, tile row 0 to H-1 and in each row tile column 0 to W-1, with W
+and H taken from the frame's queue entries. At each position it waits until
+the queue head is a tile entry or a frame-end marker, and then acts as
+follows.
+
+* If the head is the entry for this tile, the tile is occupied. The evictor
+  waits until every slice in the entry's mask has a completed tile (section
+  5.2), sends the tile's 64 cell reads with that mask and pops the entry.
+* If the head names a later tile or is the frame-end marker, no chunk fell in
+  this tile. The evictor sends 64 reads with an empty mask, which return
+  zeros.
+
+After the last position it pops the frame-end marker. An empty queue is never
+taken as a zero tile, because the tile may still be open. The range rule keeps
+every entry within the walk of its frame. The first read of a frame carries
+the ``cv_tuser`` flag and the last carries ``cv_tlast``, and both flags travel
+with the read to the egress.
+
+5.2 Tile done
+-------------
+
+Each slice pulses ``rd_tile_done`` once for each closed tile, in tile order,
+after the tile's last merge has been written. The pulses travel west through
+the spine stages and the evictor counts them, per slice. Starting an occupied
+tile takes one count from each slice in its mask. Counting pulses, rather than
+reading a level, is immune to the delay of the spine stages.
+
+5.3 Wavefront
+-------------
+
+A read (cell, mask and frame flags) leaves the evictor and moves east one
+spine stage a cycle. Stage k presents it to slices 2k and 2k+1 with
+``rd_req_sel`` taken from their mask bits, and each slice answers three cycles
+later with its copy of the cell, or zeros when not selected. Stage k registers
+the byte-wise maximum of its two slices' words, and in the next cycle the
+maximum of that register and the word from stage k-1. Because the request
+reaches each stage one cycle after the stage to its west, the word arriving
+from the west always belongs to the same read. Every answer therefore reaches
+the egress the same number of cycles after its read left the evictor. Cells
+leave in the order of their reads with no gaps, only 512 wires run east, and a
+zero tile is an ordinary wavefront with an empty mask.
+
+5.4 Egress
+----------
+
+The evictor sends a read only against an egress credit, and a credit returns
+when a word moves from the FIFO into an output slot. The egress FIFO is as
+deep as this credit loop, so a read can leave every cycle while
+``cv_tready`` is high. A word enters the FIFO 10 cycles after its read leaves
+the evictor and the credit takes 5 more to return, so the FIFO holds 15
+entries of 512 bits.
+
+Two output slots at the east edge drive ``cv_tdata``, ``cv_tlast`` and
+``cv_tuser`` through a multiplexer whose select is a register, and
+``cv_tvalid`` comes from a register. ``cv_tready`` arrives late (section 11),
+so it reaches only the slot flags and the select register, never the enables
+of the 512-bit registers. A slot freed by a transfer is refilled from the FIFO
+in the next cycle, from the registered flags.
+
+6 Slice
+=======
+
+``pfn_slice`` registers every input at its edge and drives every output from a
+register. Its reset is registered once more inside, and ``rst_done`` rises
+once its internal state is clear. The slice holds the configuration
+registers of the Jacana-PFN Interface Specification (section 4) apart from the
+control word, which it ignores. Its units are listed in the table below.
+
+======================  =====================================================================
+Unit                    Function
+======================  =====================================================================
+``slice_point_buffer``  Two 256x64 SRAMs at one address, 256 entries in order, entry kind in
+                        flops, a credit for each entry read
+``slice_feature``       Ten INT8 features per point, cell centre once per chunk
+``slice_mac_array``     ``COLUMNS`` columns (``slice_mac_column``), INT8 multiply and 20-bit
+                        accumulate, weight SRAM
+``slice_requant``       Four units for scale, bias, shift and clamp, common to all columns,
+                        fed from a capture register of 32 accumulators
+``slice_running_max``   64 x 8-bit running maximum over a chunk
+``slice_row_queue``     Two 64x256 SRAMs, 64 rows of 512 bits, row cell, bank and flags in flops
+``slice_merge``         Read, compare and select, register, write, with forwarding
+``slice_tile_buffer``   Four 64x256 SRAMs as two banks, a valid bit per cell and bank
+``slice_readout``       Cell reads of the oldest closed bank, bank release, tile-done pulses
+``slice_mbist``         March C- over all nine SRAMs at speed
+======================  =====================================================================
+
+6.1 Point buffer
+----------------
+
+A header, a point pair or a tile close takes one entry. The two 64-bit halves
+of the entry are written into the two 256x64 SRAMs at the same address, one
+point in each, and the entry kind is kept in flops. A beat arriving from the
+dispatch bus is written in the cycle it arrives, because the dispatch port
+cannot be stalled. Reads take the cycles left free by writes and keep at least
+one entry ready ahead of the one in use, so a burst of writes does not starve
+the MAC array. A ``dp_credit`` pulse is returned for each entry read.
+
+6.2 Features
+------------
+
+The ten features of each point are computed as the Jacana-PFN Interface
+Specification (section 3.1) gives them. The cell centre depends only on the
+chunk header and is computed once per chunk by a pipelined multiplier. The
+features of a point are ready before its first weight word and stay fixed for
+its 20 words.
+
+6.3 MAC array
+-------------
+
+The weight SRAM holds the 20 weight words at addresses 0 to 19. Word t
+carries feature ``f = t mod 10`` for channels of parity ``h = t div 10``, and
+byte b of the word is the weight of channel ``2b + h``. In sub-cycle s of a
+word (s = 0 to S-1) column j multiplies byte ``b = s COLUMNS + j`` by feature
+f and adds the product to its accumulator for channel ``2b + h``. A column
+whose byte index would be 32 or more idles for that sub-cycle. A column
+therefore keeps S accumulators, and after the tenth word of each parity the
+32 accumulators of that parity are complete.
+
+At 32 columns the weight SRAM is read every cycle, word t in cycle t of the
+point, and a new point starts every 20 cycles with no gap. Column j then
+computes channel 2j during words 0 to 9 and channel 2j+1 during words 10 to
+19, so columns 0 to 15 feed channels 0 to 31 (the west half of the slice) and
+columns 16 to 31 feed channels 32 to 63 (the east half). With fewer columns
+each word is read once and held for its S sub-cycles.
+
+The 256-bit word fans out to all columns, so it is registered again for each
+group of columns. Multiplier operands are registered, and the 20-bit
+accumulate is exact for ten products.
+
+6.4 Requantization
+------------------
+
+When a parity's accumulators are complete they are copied into a capture
+register of 32 accumulators, and the columns start the next parity at once.
+Four units apply scale, bias, shift and clamp (Jacana-PFN Interface
+Specification, section 3.2) to four channels a cycle, so they clear the
+capture register in 8 cycles,
+before the next 32 results arrive 10 S cycles later. Each unit is pipelined
+over several stages. A requantizer in every column would be busy only 2
+cycles in 20, so four units serve all the columns.
+
+6.5 Running maximum and row queue
+---------------------------------
+
+The running maximum holds 64 bytes, starts each chunk at zero and takes four
+channels a cycle from the requantizers. After the chunk's last point it pushes
+the row into the row queue with the chunk's cell. The queue holds 64 rows of
+512 bits in two 64x256 SRAMs (channels 0 to 31 and 32 to 63). Each row's cell
+and close flag are kept in flops. A tile close becomes a flagged row with no
+SRAM write, and the merge moves to the other bank after it. A row is written
+in the cycle it is pushed, and a merge slot that falls in the same cycle is
+skipped, so the queue's single-port SRAMs never see a read and a write
+together. Rows come at most once per point, so the lost slot costs little.
+When the queue is full the MAC array stops.
+
+6.6 Merge
+---------
+
+Merges start only on even cycles of a free-running phase bit, whether or not
+their cell is in flight. A merge that starts in cycle 0 goes through these
+steps.
+
+========  ===============================================================================
+Cycle     Step
+========  ===============================================================================
+0         Read the row-queue row and the tile cell of the row's bank
+1         Compare and select the byte-wise maximum, with forwarding
+2         Register the result
+3         Write the result to the tile cell and set its valid bit
+========  ===============================================================================
+
+Reads fall on even cycles and writes on odd cycles, so the single-port SRAMs
+never see a read and a write in one cycle. Only the merge that started two
+cycles earlier can be in flight at a read, since it writes in the cycle that
+follows. Forwarding compares its cell and bank bit with those of the new row,
+and on a match takes its registered result instead of the SRAM word. Read to
+merged write is 3 cycles, within the limit of 4. A cell whose valid bit is
+clear is taken as zero.
+
+The table below shows rows for cells X, X, Y and Z leaving a backlogged queue
+in consecutive slots (R read, C compare and select, G register, W write).
+
+================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Row               0    1    2    3    4    5    6    7    8    9
+================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+X, first          R    C    G    W
+X, second                   R    C    G    W
+Y                                     R    C    G    W
+Z                                               R    C    G    W
+Tile SRAM port    rd        rd   wr   rd   wr   rd   wr        wr
+================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The second X reads in cycle 2 before the first X writes in cycle 3, so it
+takes the forwarded result in cycle 3. The cases of two rows for one cell are
+given below.
+
+==================================  ==========  ==========  =========================================
+Second row of the cell              Reads in    First       Tile word used by the second row
+                                    cycle       writes in
+==================================  ==========  ==========  =========================================
+One slot later, same bank           2           3           First row's registered result (forwarded)
+Two slots later, same bank          4           3           SRAM word, holding the first result
+Three slots later, same bank        6           3           SRAM word, holding the first result
+One slot later, other bank          2           3           SRAM word of its own bank, no forwarding
+==================================  ==========  ==========  =========================================
+
+The first row of a tile starts only when its bank is free, so the merge holds
+it at the head of the queue until the readout has released the bank. A
+flagged close row takes a slot without an SRAM access and marks its bank
+closed. ``rd_tile_done`` pulses once the merge before it has written.
+
+Each slice measures the cycles from every merge's tile read to its write and
+keeps the worst since reset on ``rd_merge_latency``. The top keeps the maximum
+over the slices for the STATUS register.
+
+6.7 Tile banks
+--------------
+
+A bank is two 64x256 SRAMs, channels 0 to 31 and 32 to 63, with one valid bit
+per cell in flops. A cell that was never written reads as zero, so a bank is
+never cleared in SRAM. A slice keeps one tile open at a time, in one bank,
+while the other bank waits for readout or is free. Releasing a bank clears
+its 64 valid bits.
+
+6.8 Readout
+-----------
+
+A request is registered at the slice edge, the SRAM read follows in the next
+cycle, and the word is registered at the output, so a request presented in
+cycle n is answered in cycle n + 3. The word comes from the oldest bank that
+is not yet free, and is zero where the valid bit is clear or ``rd_req_sel`` is
+0. The readout releases the bank after it answers cell 63 with
+``rd_req_sel`` = 1. Merges never touch a closed bank, so readout and merge
+never share an SRAM.
+
+6.9 Memory BIST
+---------------
+
+``slice_mbist`` runs March C- at speed over all nine SRAMs at once, through
+the wrappers' BIST ports, when ``bist_start`` pulses. Ten operations a word
+make the 256-word point memories the longest, at 2,560 cycles. One fail bit
+per SRAM is numbered as in the Jacana-PFN Interface Specification (section
+5.2), and ``bist_done`` stays high until the next start.
+
+7 Memories
+==========
+
+Every SRAM sits behind a wrapper that holds its BIST multiplexer. The macros
+are listed in the table below with their BIST numbers.
+
+==================  ====================  ============  =========  =====  =====
+Memory              Macro                 Size (um)     BIST no.   Per    Total
+                                                                   slice
+==================  ====================  ============  =========  =====  =====
+Points              ``fakeram_256x64``    16.72 x 42.0  0, 1       2      16
+Weights             ``fakeram7_64x256``   33.25 x 46.8  2          1      8
+Row queue           ``fakeram7_64x256``   33.25 x 46.8  3, 4       2      16
+Tile, two banks     ``fakeram7_64x256``   33.25 x 46.8  5 to 8     4      32
+==================  ====================  ============  =========  =====  =====
+
+Both macros give read data 0.218 ns after the clock edge, need 0.050 ns of
+setup and 0.050 ns of hold on every input at every corner, and read the old
+word on a write. Their signal pins lie on the left edge on M4 and their supply
+stripes on M4, so every macro is placed R0 or MY only, with its pins facing
+the logic. The kit's timing view is a single
+typical one, so the sign-off derates these macros by 10%, and all SRAM timing
+and power figures rest on abstract models and are estimates. The kit's
+simulation model of the 64x256 macro is an empty stub, so the project keeps
+its own models of both macros.
+
+8 Clocks, resets and test
+=========================
+
+8.1 Clocks
+----------
+
+``clk`` enters at the centre of the south edge. The top builds a trunk along
+the spine with one branch for each slice's clock pin and balances its own
+registers against the slices' insertion delay. Between a top register and a
+slice register about 400 ps of the clock paths are not common to both. The
+SRAM clock pins are placed about 30 ps earlier on the tree than the registers
+that drive them (section 11). ``tck`` clocks only ``pfn_tap`` and the TAP side
+of its handshakes.
+
+Every clock gate is a ``pfn_clock_gate`` with its test enable on ``scan_en``.
+Gates cover the MAC column groups, the requantizers, the running maximum, the
+merge, the readout, the bias and scale registers, the spine stages' readout
+registers and the egress FIFO and slots. Every gate's functional enable is
+ORed with its active local reset, so synchronous resets reach the registers
+behind closed gates.
+
+8.2 Resets
+----------
+
+Both resets assert asynchronously. ``rst_n`` releases through a
+``pfn_reset_sync`` on ``clk``. Beyond it every ``clk`` register has a
+synchronous reset, or none for pure datapath registers, because ASAP7's scan
+flip-flops have no asynchronous reset. The reset reaches the slices through
+registered stages, and each slice registers it once more inside.
+``pt_tready`` and ``cv_tvalid`` are forced low straight from the synchroniser
+output, so neither port accepts a transfer in the cycle the reset asserts. A
+second synchroniser at the east end serves ``cv_tvalid``, so that this path
+stays within the time left at the canvas port.
+After the release ``pt_tready`` opens only when all eight slices report
+``rst_done``. The TAP's registers reset asynchronously on ``tap_trst_n``,
+with no release synchroniser, so they are defined while ``tck`` is stopped and
+the first TCK edge after the release is already decoded. No latches are used
+outside the clock-gate cell.
+
+The minimum lengths and what each reset does alone are given in the table
+below, as the Jacana-PFN Interface Specification (section 6) binds them.
+
+==============  ===================  ==============================================================
+Reset           Minimum length       Effect when asserted alone
+==============  ===================  ==============================================================
+``rst_n``       32 ``clk`` cycles,   Clears every ``clk`` register, the canvas (by its valid bits),
+                ``clk`` running      the configuration registers, the error counters and the BIST
+                                     results, and aborts a BIST run. The TAP and the weight memory
+                                     keep their contents. A BIST request high at the release starts
+                                     nothing.
+``tap_trst_n``  One TCK period       Puts the TAP in Test-Logic-Reset with IDCODE selected and clears
+                                     both request bits. ``clk`` logic is untouched, and a BIST run
+                                     in progress finishes.
+==============  ===================  ==============================================================
+
+The 32 cycles of ``rst_n`` are twice the longest chain that the reset must
+clear. The budget below holds the RTL to 16 cycles.
+
+===============================================  ===============
+Part of the chain                                Cycles, at most
+===============================================  ===============
+Stages to the farthest slice's inner register    8
+Clock gate opening for its local reset           1
+Credit pulse in flight back to the dispatcher    7
+===============================================  ===============
+
+The first item counts every registered stage from the synchroniser, the slice's
+edge register and its inner stage included. The last covers a credit pulse
+that a slice sent just before its own reset arrived.
+
+8.3 Clock-domain crossings
+--------------------------
+
+The crossings between ``clk`` and ``tck`` are listed below. Every other signal
+stays in one domain.
+
+=======================================  ==========  ==============================================
+Signal                                   Direction   Scheme
+=======================================  ==========  ==============================================
+BIST request, snapshot request           tck to clk  Level through ``pfn_sync``
+done, refused, snapshot acknowledge      clk to tck  Level through ``pfn_sync``
+72 fail bits, counters, merge latency    clk to tck  Held stable, captured only after the
+                                                     synchronised done or acknowledge
+``rst_n``                                pin to clk  ``pfn_reset_sync``
+``tap_trst_n``                           pin to tck  Asynchronous reset of the TAP registers
+=======================================  ==========  ==============================================
+
+8.4 Scan
+--------
+
+Every ``clk`` register is a scan flip-flop on one of 36 chains, four in each
+slice and four in the top. The reset synchronisers' flip-flops and the TAP's
+``tck`` registers stay off the chains. In the RTL a slice's ``scan_out`` is
+tied to 0, the top connects slice k's chains to ``scan_in[4k+3:4k]`` and
+``scan_out[4k+3:4k]``, and ``scan_out[35:32]`` is tied to 0. The flow replaces
+the flip-flops by scan flip-flops after the floorplan and stitches the chains
+by location after a first global placement. ASAP7's scan flip-flops have only
+an inverted output, so each chain inverts at every flip-flop.
+
+In ``shift`` mode ``clk`` runs at 200 MHz and ``scan_mode`` is held at 1,
+which bypasses the reset synchronisers so that ``rst_n`` acts directly.
+``scan_en`` is left free there and timed as an input. It drives every clock
+gate's test enable. Both ``scan_en`` and ``scan_mode`` are held at 0 in
+``func`` and ``bist``.
+
+8.5 Memory BIST control
+-----------------------
+
+The TAP raises a level request, which ``pfn_mbist_ctrl`` synchronises into
+``clk``. A run starts only on a rising edge, with the edge detector's previous
+value reset to 1, so a request that is already high when either reset ends
+starts nothing. The edge starts a run only when the block is idle: no frame
+open, nothing in the ingress, every slice empty with both tile banks free,
+the tile order queue empty and the egress empty. Otherwise the request is
+refused and the refusal is reported in the MBIST_STATUS register.
+
+During a run ``pt_tready`` and ``cv_tvalid`` are held low. The start pulse
+goes to all slices, and their done and 72 fail bits return to the TAP, which
+reads the fail bits only after the synchronised done. The SRAM contents,
+weights included, are undefined afterwards, while the configuration registers
+in flip-flops are kept.
+
+9 Floorplan
+===========
+
+9.1 Slice
+---------
+
+A slice holds about 12,300 um2 of SRAM and about 6,500 um2 of cells. Counting
+macros and cells together, 62% utilization gives a core of about 30,300 um2.
+The height follows from a column of three 64x256 macros (140.4 um) with rows
+above and below, about 155 um, and the width is then about 195 um.
+
+The table below gives the placement of the macros, which follows the data
+flow from the dispatch pins through the MAC array to the merge.
+
+=========================  ==============================================================
+Region                     Contents
+=========================  ==============================================================
+West column                Channel 0 to 31 SRAMs (tile bank 0 and bank 1 low halves, row
+                           queue low half), mirrored MY so their pins face east
+East column                Channel 32 to 63 SRAMs, placed R0 so their pins face west
+North edge, middle         Weight SRAM, above the MAC array
+South edge, middle         Both point SRAMs, beside the dispatch pins
+Between the columns        MAC columns 0 to 15 on the west side and 16 to 31 on the east,
+                           requantizers, running maximum, merge and readout
+=========================  ==============================================================
+
+Every slice pin (689 in all) is on the south edge. The dispatch and scan pins
+sit toward the west and middle near the point SRAMs, and the readout pins
+spread along the edge for the 512-bit word. A channel between macros, or
+between a macro and the core edge, holds no more than 12 um of plain space.
+Wider gaps hold cells. The slice routes up to M6.
+
+9.2 Top
+-------
+
+The top is about 800 um wide and 380 um tall. Four slice columns of 195 um
+with a few microns between them set the width. Two rows of 155 um around a
+spine of about 60 um, with a few microns at the north and south edges, set the
+height. The spine is sized by wiring rather than cells. The top's cells take
+about 5,100 um2 (30,000 at the slice's average cell area), while about 700
+wires (the readout word, the dispatch bus and the requests) run its length
+and the eight slices' pins face it. M4 and M6 give about 2,200 horizontal
+tracks across 60 um. The top routes up to M7.
+
+The top's ports sit on the edges given in the table below.
+
+=========  ======  ================================================================
+Edge       Pins    Ports
+=========  ======  ================================================================
+West       132     ``pt_tdata``, ``pt_tvalid``, ``pt_tlast``, ``pt_tuser``,
+                   ``pt_tready``, beside the spine
+East       516     ``cv_tdata``, ``cv_tvalid``, ``cv_tlast``, ``cv_tuser``,
+                   ``cv_tready``, beside the spine
+South      82      ``clk`` and ``rst_n`` at the centre, ``tap_*``, ``scan_*``
+North      0
+=========  ======  ================================================================
+
+The first and last registers of the point stream sit at the west end of the
+spine, and the egress slots at the east end next to the canvas pins.
+
+10 Power grid
+=============
+
+Bumps at a 50 um pitch alternate VDD and VSS over the whole outline and feed
+an M8 and M9 mesh. M7 straps carry the supply down to each slice's M6 straps,
+which are the slice's supply pins. Inside the slice the grid is M1 rails with
+M5 and M6 straps, and the M5 straps over each SRAM connect to its M4 supply
+stripes. Strap pitch and width are chosen so that the 256-bit weight word and
+the slice buses keep their tracks.
+
+Static IR drop must stay within 3% per rail at 1.25 times the peak power. The
+drops of the two levels add, so the limit is split between them at the peak
+window itself. The slice may drop 0.6% and the top 1.8%, which come to 3.0%
+together at 1.25 times the power. Every SRAM is counted at its active 4 mW,
+not its idle 0.2 mW, because the power check gives one figure to every
+instance of a macro. The power and IR figures rest on the abstract SRAM models
+and are estimates.
+
+11 Timing budgets
+=================
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at SS and
+FF, with 5% OCV on cells and nets. A ``clk`` path has 714 ps, less 21 ps of
+setup uncertainty and the derate, which leaves about 660 ps for
+clock-to-output, logic and setup. Hold is checked with 8 ps of uncertainty.
+Long paths are pipelined in the RTL. The budgets are given in the table
+below.
+
+====================================================  =============  =====================
+Path                                                  Inside         Usable
+====================================================  =============  =====================
+Register to register, ``clk``                         714 ps         about 660 ps
+SRAM read to register (8-bit compare, 2:1 select)     after 218 ps   about 400 ps of logic
+Spine hop, one slice column, one 8-bit maximum        one cycle
+Top register to slice register                        714 ps         about 640 ps
+``pt_*`` port to first or from last register (40%)    428 ps         about 370 ps
+``cv_tready`` to slot flags (65%)                     250 ps         about 200 ps
+Last register to ``cv_*`` outputs (65%)               250 ps         about 200 ps
+``tap_*`` (50% of ``tck``)                            10 ns
+``scan_*`` (50% of ``clk`` in each mode)              357 ps, or
+                                                      2.5 ns in
+                                                      shift
+====================================================  =============  =====================
+
+Port budgets are percentages of the port's clock taken outside the block, and
+count from the mean clock arrival at the registers. The registers on port
+paths must therefore sit near that mean. The derate on the 400 ps of clock
+that is not common costs about 20 ps, which the top-to-slice and port figures
+already take off. With the typical-only view of section 7 the SRAM read counts
+as about 240 ps.
+
+``tap_tdo`` changes on the falling edge of TCK, as IEEE 1149.1 requires, and
+is sampled outside on the next rising edge. Its budget is therefore taken
+against the falling edge that launches it, which leaves 10 ns inside. Against
+the rising edge the same budget would leave nothing.
+
+The SRAMs' hold of 50 ps is more than a register's clock-to-output at FF
+(34 to 42 ps). Their clock pins are placed about 30 ps earlier than those of
+the registers that drive them, and the 218 ps read path gains the same 30 ps
+back. Paths into an SRAM lose it, so addresses, write data and enables come
+from registers with little logic after them. Any hold buffers still needed are
+counted in the cell count.
+
+12 Verification
+===============
+
+The self-checking testbench drives ``jacana_pfn`` at its ports only, with a
+reference model written from the Jacana-PFN Interface Specification. Every run
+checks each canvas beat against the model, checks the AXI4-Stream rules on
+both streams and ``pt_tready`` low in reset by assertions, has a watchdog and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. The slice is tested where it
+stands by the same runs. The runs are listed in the table below.
+
+================  ==========================================================================
+Run               Covers
+================  ==========================================================================
+workload          Sustained dense urban traffic over several frames, tiles from empty to
+                  over 2,048 points, some split over all eight slices, ``cv_tready`` high
+merge             Multi-chunk pillars, same-cell rows one, two and three slots apart, the
+                  X, X, Y, Z pattern, a same-cell pair across a bank change
+split             One tile over all eight slices and two rounds of the rotation, with a
+                  low threshold, among other tiles
+readout           Every order of slice-column changes between tiles, zero tiles between
+                  occupied ones, output order beat by beat
+errors            Every drop rule (field, length early, late and by a new header, range,
+                  order, stray, configuration with 0 and 17 data beats) among good traffic,
+                  counters read through the TAP
+config            Configuration within and between frames, a canvas size change during a
+                  frame, a frame that starts while the previous one is still evicted
+backpressure      ``cv_tready`` low for long stretches and toggling at random
+reset             ``rst_n`` alone in mid-traffic at the minimum length, with ``cv_tready``
+                  low and both egress slots full, both resets together, ``tap_trst_n`` alone,
+                  a reset in each cycle of a TAP-to-core handshake, an access in the first
+                  cycle after each reset
+bist              BIST on an idle block, an injected stuck bit that sets exactly its fail bit,
+                  a request refused while a frame is open, a request high across a core
+                  reset, weights rewritten and a clean frame afterwards
+tap               IDCODE, BYPASS, the IR capture value, and a release of ``tap_trst_n`` with
+                  TMS high followed by TMS 0, 1, 0, 0 that must reach Shift-DR on the fifth
+                  edge, with TDO sampled on the rising edge
+================  ==========================================================================
+
+The runs print the figures below, each as a line ``FIGURE name value``.
+
+======================================  ========  =============================================  =====
+Figure                                  Run       Meaning                                        Limit
+======================================  ========  =============================================  =====
+``cycles_per_kpoint``                   workload  Cycles from the first accepted point beat to   2692
+                                                  the last canvas beat, per 1,000 points
+``merge_latency_cycles``                merge     Worst canvas read to merged write, read from   4
+                                                  the STATUS register
+``peak_start_ns``, ``peak_end_ns``      workload  A window of some thousands of cycles in which
+                                                  the input is saturated and a cell leaves
+                                                  every cycle. Power and IR are taken over it.
+======================================  ========  =============================================  =====
+
+The following checks complete the verification.
+
+* Every run passes on the synthesized and on the final netlist, from three
+  random start states and from all ones, which also gives the resets a random
+  start.
+* All runs together cover 90% of the RTL's lines and branches, and catch 26
+  of 30 mutants drawn over all modules and 14 of 20 in control logic.
+* Each level's final netlist is proved equivalent to the RTL, with
+  ``scan_en`` and ``scan_mode`` held at 0.
+* A scan shift simulation of the final netlist shifts a pattern through each
+  of the 36 chains and checks its length and inversion.
+* A short four-state simulation, with ``tck`` stopped, checks that no control
+  output is unknown after reset.
+* Setup and hold are checked flat across the hierarchy, since the top alone is
+  timed with the slices' Liberty views.
+* A floorplan check holds the placed design to utilization, keep-outs, pin
+  edges, macro orientation, scan chains and routing layers, and a script
+  measures the SLVT share.
+
+13 Targets
+==========
+
+The targets are listed in the table below. Their measured values are kept with
+the project's results.
+
+====================================  ==================================================  ====================
+Target                                Limit                                               Checked by
+====================================  ==================================================  ====================
+Throughput                            ``cycles_per_kpoint`` at most 2692                  workload run
+Canvas read to merged write           At most 4 cycles                                    merge run
+Clock                                 1.4 GHz (714 ps) at SS, hold at SS and FF, every    sign-off timing
+                                      mode
+Clock uncertainty                     21 ps setup, 8 ps hold                              sign-off timing
+On-chip variation                     5% on cells and nets                                sign-off timing
+Point stream ports                    Input and output delay 40% of ``clk``               sign-off timing
+Canvas stream ports                   Input and output delay 65% of ``clk``               sign-off timing
+Test ports                            50% of their clock                                  sign-off timing
+SLVT cells                            At most 32% of cells                                own script
+Slice utilization                     62%                                                 floorplan check
+Plain channels                        At most 12 um                                       floorplan check
+Static IR drop                        3% per rail at 1.25 times peak power (0.6% slice,   sign-off IR
+                                      1.8% top at peak)
+Sign-off                              Both levels pass with the IR limits above           sign-off command
+====================================  ==================================================  ====================

@@ -1,0 +1,186 @@
+# ===========================================================================
+# Makefile : synthesis, placement, views and checks of both levels
+# ===========================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+-include signoff/signoff.mk
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_SLICE  := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.v))
+RTL_TOP    := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.v)) rtl/slice/pfn_slice.v
+
+SDC_SLICE  := $(sort $(wildcard constraints/pfn_slice/*.sdc))
+SDC_TOP    := $(sort $(wildcard constraints/jacana_pfn/*.sdc))
+
+SLICE      := build/pfn_slice
+TOP        := build/jacana_pfn
+
+SLICE_FLOW := flow/pfn_slice/settings.tcl flow/common/platform.tcl constraints/pfn_slice/flow.sdc $(SDC_SLICE)
+TOP_FLOW   := flow/jacana_pfn/settings.tcl flow/common/platform.tcl constraints/jacana_pfn/flow.sdc $(SDC_TOP) \
+              $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A target depends on the md5 stamps of its inputs, and a stamp is rewritten
+# only when the content changes. A fresh checkout dates every file anew, so
+# dates alone would redo the whole flow.
+stamps = $(patsubst %,build/stamps/%.md5,$(1))
+
+build/stamps/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+FORCE:
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# Every step runs on 8 threads, so steps run one at a time
+.NOTPARALLEL:
+
+.PHONY: place slice-synth slice-floorplan slice-place slice-views top-synth top-place \
+        check-floorplan picture equivalence ci clean tool-versions FORCE
+
+# ---------------------------------------------------------------------------
+# pfn_slice
+# ---------------------------------------------------------------------------
+
+slice-synth:     $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/3_2_pins.odb
+slice-place:     $(SLICE)/placed.def $(SLICE)/reports/place_func_paths.txt
+slice-views:     $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib
+
+$(SLICE)/synth.v: $(call stamps,tools/synth.tcl $(RTL_SLICE) $(SDC_SLICE))
+	$(call synthesize,pfn_slice)
+
+$(SLICE)/2_1_floorplan.odb: $(call stamps,flow/pfn_slice/floorplan.tcl $(SLICE)/synth.v $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,floorplan)
+
+$(SLICE)/2_2_macros.odb: $(call stamps,flow/pfn_slice/macros.tcl $(SLICE)/2_1_floorplan.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,macros)
+
+$(SLICE)/2_3_scan_swap.odb: $(call stamps,flow/pfn_slice/scan_swap.tcl flow/common/scan_swap.tcl flow/common/clock_source.tcl $(SLICE)/2_2_macros.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,scan_swap)
+
+$(SLICE)/2_4_taps.odb: $(call stamps,flow/pfn_slice/taps.tcl $(SLICE)/2_3_scan_swap.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,taps)
+
+$(SLICE)/3_1_pdn.odb: $(call stamps,flow/pfn_slice/pdn.tcl $(SLICE)/2_4_taps.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,pdn)
+
+$(SLICE)/3_2_pins.odb: $(call stamps,flow/pfn_slice/pins.tcl $(SLICE)/3_1_pdn.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,pins)
+
+$(SLICE)/4_1_global.odb: $(call stamps,flow/pfn_slice/global_place.tcl $(SLICE)/3_2_pins.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,global_place)
+
+$(SLICE)/4_2_scan_stitch.odb $(SLICE)/scan_chains.txt &: $(call stamps,flow/pfn_slice/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/clock_source.tcl $(SLICE)/4_1_global.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,scan_stitch)
+
+$(SLICE)/5_place.odb $(SLICE)/placed.def $(SLICE)/placed.v &: $(call stamps,flow/pfn_slice/place.tcl flow/common/report_paths.tcl $(SLICE)/4_2_scan_stitch.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,place)
+
+$(SLICE)/reports/place_func_paths.txt: $(call stamps,flow/pfn_slice/report_func.tcl flow/common/report_paths.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,report_func)
+
+$(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,abstract)
+
+$(SLICE)/pfn_slice_ss.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+	$(call timing_view,pfn_slice,SS)
+
+$(SLICE)/pfn_slice_tt.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+	$(call timing_view,pfn_slice,TT)
+
+$(SLICE)/pfn_slice_ff.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+	$(call timing_view,pfn_slice,FF)
+
+# ---------------------------------------------------------------------------
+# jacana_pfn
+# ---------------------------------------------------------------------------
+
+top-synth: $(TOP)/synth.v
+top-place: $(TOP)/placed.def
+
+$(TOP)/synth.v: $(call stamps,tools/synth.tcl $(RTL_TOP) $(SDC_TOP))
+	$(call synthesize,jacana_pfn)
+
+$(TOP)/2_1_floorplan.odb: $(call stamps,flow/jacana_pfn/floorplan.tcl $(TOP)/synth.v $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,floorplan)
+
+$(TOP)/2_2_macros.odb: $(call stamps,flow/jacana_pfn/macros.tcl $(TOP)/2_1_floorplan.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,macros)
+
+$(TOP)/2_3_scan_swap.odb: $(call stamps,flow/jacana_pfn/scan_swap.tcl flow/common/scan_swap.tcl flow/common/clock_source.tcl $(TOP)/2_2_macros.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,scan_swap)
+
+$(TOP)/2_4_taps.odb: $(call stamps,flow/jacana_pfn/taps.tcl $(TOP)/2_3_scan_swap.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,taps)
+
+$(TOP)/3_1_pdn.odb: $(call stamps,flow/jacana_pfn/pdn.tcl $(TOP)/2_4_taps.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,pdn)
+
+$(TOP)/3_2_pins.odb: $(call stamps,flow/jacana_pfn/pins.tcl $(TOP)/3_1_pdn.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,pins)
+
+$(TOP)/4_1_global.odb: $(call stamps,flow/jacana_pfn/global_place.tcl $(TOP)/3_2_pins.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,global_place)
+
+$(TOP)/4_2_scan_stitch.odb $(TOP)/scan_chains.txt &: $(call stamps,flow/jacana_pfn/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/clock_source.tcl $(TOP)/4_1_global.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,scan_stitch)
+
+$(TOP)/5_place.odb $(TOP)/placed.def $(TOP)/placed.v &: $(call stamps,flow/jacana_pfn/place.tcl flow/common/report_paths.tcl $(TOP)/4_2_scan_stitch.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,place)
+
+# ---------------------------------------------------------------------------
+# Both levels
+# ---------------------------------------------------------------------------
+
+place: slice-place slice-views top-place
+
+# Pictures are drawn from the placed DEF, since the viewer cannot read the
+# layout database of the flow.
+picture: $(SLICE)/placed.png $(TOP)/placed.png
+
+$(SLICE)/placed.png: $(call stamps,flow/pfn_slice/picture.tcl $(SLICE)/placed.def)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pfn_slice/picture.tcl \
+	  > $(SLICE)/logs/picture.log 2>&1 || $(call log_tail,$(SLICE)/logs/picture.log)
+
+$(TOP)/placed.png: $(call stamps,flow/jacana_pfn/picture.tcl $(TOP)/placed.def $(SLICE)/pfn_slice.lef)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/jacana_pfn/picture.tcl \
+	  > $(TOP)/logs/picture.log 2>&1 || $(call log_tail,$(TOP)/logs/picture.log)
+
+check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def $(TOP)/scan_chains.txt $(SLICE)/pfn_slice.lef
+	CHECK_LEVEL=pfn_slice  CHECK_DEF=$(SLICE)/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=jacana_pfn CHECK_DEF=$(TOP)/placed.def   openroad -no_init -exit scripts/check_floorplan.tcl
+
+equivalence: $(SLICE)/equivalence/pass $(TOP)/equivalence/pass
+
+$(SLICE)/equivalence/pass: $(call stamps,$(SLICE)/placed.v $(SLICE)/synth.v $(RTL_SLICE) tools/tools.mk)
+	$(call equivalence,pfn_slice,$(RTL_SLICE),,'clk',)
+	touch $@
+
+$(TOP)/equivalence/pass: $(call stamps,$(TOP)/placed.v $(TOP)/synth.v $(RTL_TOP) tools/tools.mk)
+	$(call equivalence,jacana_pfn,$(RTL_TOP),--blackbox pfn_slice,'clk'$(comma) 'tap_tck',echo "control_rule: off";)
+	touch $@
+
+# The bench, the early sign-off and the lock come from the sign-off rules.
+ci:
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equivalence
+
+clean:
+	rm -rf $(SLICE) $(TOP) build/stamps

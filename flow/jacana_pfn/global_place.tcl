@@ -1,0 +1,17 @@
+# ===========================================================================
+# global_place.tcl : first timing-driven global placement of the top
+# ===========================================================================
+
+source flow/jacana_pfn/settings.tcl
+source flow/common/platform.tcl
+
+read_db $build_dir/3_2_pins.odb
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The spine's rows are about a quarter full. A target of 0.6 keeps the cells
+# close to the slice pin faces and the stream ports they serve, and leaves
+# room for repair buffers.
+global_placement -timing_driven -virtual_cts -density 0.6
+
+write_db $build_dir/4_1_global.odb

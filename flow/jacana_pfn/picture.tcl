@@ -1,0 +1,27 @@
+# ===========================================================================
+# picture.tcl : picture of the placed top from its DEF
+# ===========================================================================
+
+# Runs in openroad (QT_QPA_PLATFORM=offscreen), which cannot read the
+# router's database, so the layout comes in as DEF.
+source flow/jacana_pfn/settings.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $block_lef
+read_def $build_dir/placed.def
+
+# Cells, slices and the M8 half of the bump mesh. The other supply layers
+# and the unrouted signal nets are left out, and the width is enough for
+# single cells to be drawn.
+set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M9 Nets/Signal Nets/Clock}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+
+save_image -width 4000 {*}$options $build_dir/placed.png

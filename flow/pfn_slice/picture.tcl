@@ -1,0 +1,23 @@
+# ===========================================================================
+# picture.tcl : picture of the placed slice from its DEF
+# ===========================================================================
+
+source flow/pfn_slice/settings.tcl
+
+set lefdir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lefdir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $lefdir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lefdir/fakeram7_64x256.lef
+read_lef $lefdir/fakeram_256x64.lef
+
+read_def $build_dir/placed.def
+
+# Cells, SRAMs, pins and the M6 straps. The rails, the M5 straps and the
+# unrouted nets would hide the cells.
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Nets/Signal Nets/Clock} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 2400 {*}$options $build_dir/placed.png

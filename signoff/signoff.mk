@@ -1,0 +1,53 @@
+# ===========================================================================
+# signoff.mk : sign-off runs for both levels
+# ===========================================================================
+
+SIGNOFF_LEVELS  := pfn_slice jacana_pfn
+SIGNOFF_THREADS := 8
+
+.PHONY: bench mutants early lock
+
+# ---------------------------------------------------------------------------
+# Source checks
+# ---------------------------------------------------------------------------
+
+# One level after the other, each into its own folder, so a whole run's
+# report under build/signoff/LEVEL stays as it was. Every level runs, and
+# the target fails if any did.
+bench:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench \
+	    --out build/signoff/$$level.bench -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+mutants:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants \
+	    --out build/signoff/$$level.mutants -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Constraints before routing
+# ---------------------------------------------------------------------------
+
+# The placed DEF where the flow has written one, else the synthesized
+# netlist. The report goes to build/signoff/LEVEL.early.
+early:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  layout=build/$$level/placed.def; \
+	  [ -f $$layout ] || layout=build/$$level/synth.v; \
+	  signoff run signoff/$$level.toml --early $$layout -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Locked limits
+# ---------------------------------------------------------------------------
+
+lock:
+	signoff lock

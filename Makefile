@@ -49,7 +49,7 @@ FORCE:
 .NOTPARALLEL:
 
 .PHONY: place slice-synth slice-floorplan slice-place slice-views top-synth top-place \
-        check-floorplan picture equivalence ci clean tool-versions FORCE
+        check-floorplan slack picture equivalence ci clean tool-versions FORCE
 
 # ---------------------------------------------------------------------------
 # pfn_slice
@@ -110,7 +110,7 @@ $(SLICE)/pfn_slice_ff.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)
 # ---------------------------------------------------------------------------
 
 top-synth: $(TOP)/synth.v
-top-place: $(TOP)/placed.def
+top-place: $(TOP)/placed.def $(TOP)/reports/place_func_paths.txt
 
 $(TOP)/synth.v: $(call stamps,tools/synth.tcl $(RTL_TOP) $(SDC_TOP))
 	$(call synthesize,jacana_pfn)
@@ -142,6 +142,9 @@ $(TOP)/4_2_scan_stitch.odb $(TOP)/scan_chains.txt &: $(call stamps,flow/jacana_p
 $(TOP)/5_place.odb $(TOP)/placed.def $(TOP)/placed.v &: $(call stamps,flow/jacana_pfn/place.tcl flow/common/report_paths.tcl $(TOP)/4_2_scan_stitch.odb $(TOP_FLOW))
 	$(call run_stage,jacana_pfn,place)
 
+$(TOP)/reports/place_func_paths.txt $(TOP)/reports/place_func_interfaces.txt &: $(call stamps,flow/jacana_pfn/report_func.tcl flow/common/report_paths.tcl $(TOP)/5_place.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,report_func)
+
 # ---------------------------------------------------------------------------
 # Both levels
 # ---------------------------------------------------------------------------
@@ -164,6 +167,11 @@ check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def 
 	CHECK_LEVEL=pfn_slice  CHECK_DEF=$(SLICE)/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=jacana_pfn CHECK_DEF=$(TOP)/placed.def   openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Negative placed slack passes only while signoff/pending lists it
+slack: $(SLICE)/reports/place_func_paths.txt $(TOP)/reports/place_func_paths.txt
+	python3 scripts/check_slack.py pfn_slice  $(SLICE)/reports/place_func_paths.txt signoff/pending
+	python3 scripts/check_slack.py jacana_pfn $(TOP)/reports/place_func_paths.txt   signoff/pending
+
 equivalence: $(SLICE)/equivalence/pass $(TOP)/equivalence/pass
 
 $(SLICE)/equivalence/pass: $(call stamps,$(SLICE)/placed.v $(SLICE)/synth.v $(RTL_SLICE) tools/tools.mk)
@@ -179,6 +187,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) slack
 	$(MAKE) early
 	$(MAKE) equivalence
 

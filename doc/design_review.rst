@@ -15,8 +15,10 @@ were worked through the plan step by step: throughput and tile sizes, readout
 order, merge hazards, resets, malformed packets, mode changes, and timing
 budgets across the hierarchy and the corners. Only faults shown by a failing
 case were kept. Rows R1 to R11 come from that review. A second review of the
-plan with those fixes in place found S1 to S6. A later change to the
-architecture is reviewed in the same way.
+plan with those fixes in place found S1 to S6. S7 was found by the
+testbench's sustained workload run, not by reading, and changes the plan's
+default piece threshold. A later change to the architecture is reviewed in
+the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
 the block or misses a target, and minor when it only misplaces a budget or a
@@ -46,7 +48,7 @@ table below.
        and about 16 at the average tile of 2,540 points.
      - Serious
      - Tiles are dispatched in pieces that close at the first chunk boundary
-       after a beat threshold (128 by default) and rotate over the slices. The
+       after a beat threshold (16 by default, see S7) and rotate over the slices. The
        spine stages combine the copies by a byte-wise maximum. A tile-close
        beat goes to every slice holding a piece as soon as the stream leaves
        the tile, because two slices waiting for each other's next piece would
@@ -198,3 +200,13 @@ table below.
        because five TCK cycles with TMS high recover the TAP and no data is
        at risk.
      - tap
+   * - S7
+     - With the plan's default piece of 128 beats, the slice holding a tile's
+       last piece delays the tile's eviction by up to 5,120 cycles. Every
+       other slice then already holds a finished tile and an open one, so it
+       cannot take a third, and the stream stops. The sustained workload took
+       2942 cycles per 1,000 points against 2692.
+     - Serious
+     - The default threshold is 16 beats, so each full chunk closes a piece
+       and the delay is at most 640 cycles. The same workload then took 2688.
+     - workload

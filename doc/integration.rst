@@ -167,7 +167,7 @@ The block needs its configuration in the order below.
 #. Write the bias, scale, shift, offset and cell-centre registers (0x40 to
    0x62). They are cleared by every core reset.
 #. Write the control word (0x70) if the canvas is not 64 x 64 tiles or the
-   piece threshold not 128 beats. The canvas size takes effect at the next
+   piece threshold not 16 beats. The canvas size takes effect at the next
    frame.
 #. Send the chunks of each frame sorted by tile, and end each frame with a
    frame end.

@@ -244,7 +244,7 @@ Address        Reset       Contents
 0x70           see text    Control: [6:0] canvas width in tiles, [14:8] canvas height in tiles, [31:16] piece threshold in beats
 =============  ==========  ==========================================================
 
-The control word resets to a 64 x 64-tile canvas and a threshold of 128. A
+The control word resets to a 64 x 64-tile canvas and a threshold of 16. A
 width or height of 0, or above 64, is taken as 64. A threshold of 0 is taken
 as 1. The threshold changes only how chunks are spread over the slices, never
 the canvas.

@@ -94,9 +94,15 @@ boundary after a threshold of beats, and the tile's next piece goes to the
 next slice in the rotation. Every slice then receives one eighth of the points
 whatever the tile sizes, and a dense tile lies in up to eight slices, or goes
 round the rotation again. The threshold is a field of the control register
-with a default of 128 beats. That is about half of a point buffer, so the next
-piece for a slice can arrive while it still works on the last one. A piece is
-at most 16 beats longer than the threshold.
+with a default of 16 beats, so that every full chunk closes a piece. A piece
+is at most 16 beats longer than the threshold.
+
+The default is kept small because a slice holds only two tiles and tiles
+leave in raster order. The slice holding a tile's last piece delays that
+tile's eviction by the piece's MAC time (20 cycles a point), and meanwhile
+every other slice can take only one tile beyond its finished one. With pieces
+of 128 beats the delay reached 5,120 cycles and the stream stopped between
+dense and light tiles. At 16 beats it is at most 640 cycles.
 
 3 Structure
 ===========

@@ -1,0 +1,55 @@
+.. ===========================================================================
+.. README.rst : table of flow and bench runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run below was made with the flow of this repository at the commit
+given. Setup figures are the functional mode at SS (0.63 V, 100 C) with 5%
+derates and 21 ps of setup uncertainty, with ideal clocks before the clock
+tree is built. A dash means the stage did not reach that figure. The records
+listed after the table give the paths, the diagnosis and what followed.
+
+1 Flow runs
+===========
+
+The table gives one row for each level of each run.
+
+====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
+Run   Commit        Level       Stage       WNS (ps)   TNS (ns)     Hold    Overflow  DRC    Area (um2)
+====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
+r01   pre a8f2c00   pfn_slice   synthesis   --         --           --      --        --     18,283
+r01   pre a8f2c00   jacana_pfn  synthesis   --         --           --      --        --     8,465
+r02   pre a8f2c00   pfn_slice   placement   -118.7     -47.0        --      --        --     19,651
+r02   pre a8f2c00   jacana_pfn  placement   -398.9     -79.9        --      --        --     10,682
+r03   a8f2c00       pfn_slice   placement   -99.8      -102.3       --      --        --     19,831
+r03   a8f2c00       jacana_pfn  placement   -493.1     -62.1        --      --        --     10,965
+====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
+
+Areas are the placed cell area with the SRAMs at the slice, and without the
+slices at the top. The slice's die is 203.472 x 155.52 um (31,644 um2), so
+19,831 um2 is 62.8% utilization. The top's die is 838.656 x 368.280 um.
+
+2 Bench runs
+============
+
+The table gives the sustained workload's throughput figure.
+
+====  ==========  ===================  ==============================  ==================
+Run   Commit      Run                  Change                          cycles_per_kpoint
+====  ==========  ===================  ==============================  ==================
+b01   a8f2c00     +test=workload       none (threshold 128)            2942
+b02   a8f2c00     +test=workload       threshold written as 64         2775
+b03   a8f2c00     +test=workload       threshold written as 32         2690
+b04   a8f2c00     +test=workload       threshold written as 16         2688
+b05   a8f2c00     +test=workload       threshold written as 8          2716
+====  ==========  ===================  ==============================  ==================
+
+3 Records
+=========
+
+* r01_first_synthesis.rst: cell count by unit at the first synthesis.
+* r02_first_placement.rst: first placement of both levels and its worst paths.
+* b01_throughput.rst: the workload's throughput miss and the piece threshold.

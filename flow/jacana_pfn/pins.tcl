@@ -27,16 +27,25 @@ proc ports {pattern} {
 }
 
 # Point stream in on the west edge and canvas stream out on the east edge,
-# both beside the spine, where their first and last registers sit. Clock and
-# reset take the middle channel of the south edge, between slices 3 and 5,
-# with the TAP and the scan controls beside them. Each column's scan chain
-# ports (its two slices' and one of the top's four chains, which is stitched
-# in that column's quarter of the spine) lie below that column, so no chain
-# end runs far along the edge. All south ports reach the spine over the
-# south slices on M7.
+# each packed around the middle of the spine, so its first and last
+# registers sit together next to the pins. At one track apart M4 and M6 give
+# 36.5 pins a micron: the 515 canvas pins need 14 um and the 131 point pins
+# 4 um, and the stretches below leave room for the straps. Clock and reset
+# take the middle channel of the south edge, between slices 3 and 5, with
+# the TAP and the scan controls beside them. Each column's scan chain ports
+# (its two slices' and one of the top's four chains, which is stitched in
+# that column's quarter of the spine) lie below that column, so no chain end
+# runs far along the edge. All south ports reach the spine over the south
+# slices on M7.
+set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
+set canvas_span  24.0
+set point_span   8.0
+
 set edges [list \
-  [ports {^pt_}]                  [format "left:%.3f-%.3f"   $spine_low $spine_high] \
-  [ports {^cv_}]                  [format "right:%.3f-%.3f"  $spine_low $spine_high] \
+  [ports {^pt_}]                  [format "left:%.3f-%.3f" \
+                                    [expr {$spine_middle - $point_span / 2}] [expr {$spine_middle + $point_span / 2}]] \
+  [ports {^cv_}]                  [format "right:%.3f-%.3f" \
+                                    [expr {$spine_middle - $canvas_span / 2}] [expr {$spine_middle + $canvas_span / 2}]] \
   [ports {^(clk|rst_n)$}]         [format "bottom:%.3f-%.3f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]] \
   [ports {^(tap_|scan_en|scan_mode)}] \
                                   [format "bottom:%.3f-%.3f" [expr {$middle - 30.0}] [expr {$middle + 30.0}]]]
@@ -65,6 +74,6 @@ if {$placed != [llength [ports .]]} {
 }
 
 # Pins come after the grid, so the pin placer sees the straps
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 write_db $build_dir/3_2_pins.odb

@@ -27,15 +27,17 @@ module jacana_pfn (
   output wire [35:0]  scan_out
 );
 
-  // Issue to FIFO write is 10 cycles and the credit returns in 5 more, so
-  // 15 entries keep the canvas stream at one beat a cycle.
-  localparam EGRESS_DEPTH = 15;
+  // Issue to FIFO write is 14 cycles (two a spine stage, five for the
+  // slice and pair stages, one into the FIFO) and the credit returns in 5
+  // more, so 19 entries keep the canvas stream at one beat a cycle.
+  localparam EGRESS_DEPTH = 19;
 
   // =========================================================================
   // Resets
   // =========================================================================
 
   wire rst_sync_n;
+  wire rst_west_sync_n;
   wire rst_east_sync_n;
   reg  rst_top_n;
 
@@ -46,8 +48,16 @@ module jacana_pfn (
     .rst_out_n (rst_sync_n)
   );
 
-  // A second synchroniser sits beside the canvas port, so the path that
-  // forces cv_tvalid low stays inside the 250 ps left at the east end.
+  // pt_tready and cv_tvalid are forced low by synchronisers of their own,
+  // placed beside their pins, so each path from rst_n to a stream port is
+  // one flop and one gate at the edge and fits the port's budget.
+  pfn_reset_sync u_reset_sync_west (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_west_sync_n)
+  );
+
   pfn_reset_sync u_reset_sync_east (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -160,7 +170,7 @@ module jacana_pfn (
   // Port gating
   // =========================================================================
 
-  assign pt_tready = ingress_ready & rst_sync_n;
+  assign pt_tready = ingress_ready & rst_west_sync_n;
   assign cv_tvalid = egress_valid & rst_east_sync_n;
 
   always @(posedge clk) begin
@@ -170,7 +180,19 @@ module jacana_pfn (
       slices_ready <= hs_rst_done[0];
   end
 
-  assign block_idle = ingress_idle & dispatch_idle & evict_idle & hs_eg_idle[0];
+  // The idle flags come from both ends of the block, so they are gathered
+  // in a register. The BIST check holds the port shut for eight cycles,
+  // which covers the extra cycle.
+  reg block_idle_q;
+
+  always @(posedge clk) begin
+    if (!rst_top_n)
+      block_idle_q <= 1'b0;
+    else
+      block_idle_q <= ingress_idle & dispatch_idle & evict_idle & hs_eg_idle[0];
+  end
+
+  assign block_idle = block_idle_q;
 
   // =========================================================================
   // West end
@@ -309,7 +331,9 @@ module jacana_pfn (
   assign hs_eg_credit[4] = egress_credit;
   assign hs_eg_idle[4]   = egress_idle;
 
-  pfn_spine_stage u_spine_0 (
+  pfn_spine_stage #(
+    .WEST_END (1)
+  ) u_spine_0 (
     .clk                 (clk),
     .scan_en             (scan_en),
     .rst_west_n          (stage_rst_n[0]),

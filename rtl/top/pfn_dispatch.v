@@ -1,5 +1,5 @@
 // ===========================================================================
-// pfn_dispatch.v : tile piece rotation, credits and configuration barrier
+// pfn_dispatch.v : tile pieces, credits and configuration barrier
 // ===========================================================================
 
 module pfn_dispatch (
@@ -80,13 +80,50 @@ module pfn_dispatch (
   // Decision
   // =========================================================================
 
+  reg  [2:0]   piece_slice;
+  reg  [2:0]   next_slice;
+  reg  [7:0]   room;
+  reg  [2:0]   search_slice;
+  reg          search_found;
+  integer      step;
+
+  // A new piece goes to the next slice in the rotation that has room for a
+  // whole chunk (17 entries). A slice that is still short of room is passed
+  // over in this round, so one slice's backlog does not hold the stream
+  // while the others run dry. The room flags and the choice are registered,
+  // so the choice is two cycles old; the credit check at the send still
+  // uses the current count.
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_room
+      always @(posedge clk) begin
+        room[k] <= (credit[k] >= 9'd17);
+      end
+    end
+  endgenerate
+
+  always @(*) begin
+    search_slice = piece_slice + 3'd1;
+    search_found = 1'b0;
+    for (step = 1; step <= 8; step = step + 1) begin
+      if (!search_found && room[piece_slice + step[2:0]]) begin
+        search_slice = piece_slice + step[2:0];
+        search_found = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      next_slice <= 3'd0;
+    else
+      next_slice <= search_slice;
+  end
+
   reg          tile_open;
   reg  [11:0]  tile;
   reg  [7:0]   tile_mask;
   reg  [6:0]   tile_width;
   reg  [6:0]   tile_height;
-  reg  [2:0]   piece_slice;
-  reg  [2:0]   rotation;
   reg  [15:0]  piece_left;
   reg          piece_full;
   reg  [15:0]  threshold;
@@ -127,7 +164,7 @@ module pfn_dispatch (
   assign do_close   = leave_tile & (&(~tile_mask | credit_ok)) & ~tq_full;
 
   assign new_piece  = ~tile_open | piece_full;
-  assign target     = new_piece ? rotation : piece_slice;
+  assign target     = new_piece ? next_slice : piece_slice;
   assign target_bit = 8'd1 << target;
   assign piece_bit  = 8'd1 << piece_slice;
 
@@ -170,8 +207,7 @@ module pfn_dispatch (
     if (!rst_n) begin
       tile_open   <= 1'b0;
       tile_mask   <= 8'd0;
-      piece_slice <= 3'd0;
-      rotation    <= 3'd0;
+      piece_slice <= 3'd7;
       piece_full  <= 1'b0;
     end else if (do_close) begin
       tile_open <= 1'b0;
@@ -180,7 +216,6 @@ module pfn_dispatch (
       tile_open   <= 1'b1;
       piece_slice <= target;
       if (new_piece) begin
-        rotation   <= rotation + 3'd1;
         tile_mask  <= tile_mask | target_bit;
         piece_full <= threshold_one;
       end else begin
@@ -225,7 +260,7 @@ module pfn_dispatch (
   // a threshold of 0 is taken as 1
   always @(posedge clk) begin
     if (!rst_n) begin
-      threshold     <= 16'd128;
+      threshold     <= 16'd16;
       threshold_one <= 1'b0;
     end else if (send_config & (config_addr == 9'h070)) begin
       threshold     <= (new_threshold == 16'd0) ? 16'd1 : new_threshold;

@@ -44,7 +44,9 @@ module pfn_evict #(
 
   // Entries shift towards slot 0, so the head is always a register. The
   // push arrives one cycle after the dispatch sees the queue not full, so
-  // the queue reports full one entry early.
+  // the queue reports full one entry early. A pop shifts the queue one
+  // cycle after the decision, which keeps the decision apart from the
+  // fan-out to every entry; nothing reads the head in that cycle.
   reg  [DEPTH-1:0] entry_marker;
   reg  [11:0]      entry_tile   [0:DEPTH-1];
   reg  [7:0]       entry_mask   [0:DEPTH-1];
@@ -52,12 +54,13 @@ module pfn_evict #(
   reg  [6:0]       entry_height [0:DEPTH-1];
   reg  [4:0]       count;
   reg              full_q;
+  reg              pop_q;
   wire             pop;
   wire [4:0]       write_slot;
   wire             head_valid;
   integer          i;
 
-  assign write_slot = pop ? count - 5'd1 : count;
+  assign write_slot = pop_q ? count - 5'd1 : count;
   assign head_valid = (count != 5'd0);
 
   always @(posedge clk) begin
@@ -68,7 +71,7 @@ module pfn_evict #(
         entry_mask[i]   <= tq_mask;
         entry_width[i]  <= tq_width;
         entry_height[i] <= tq_height;
-      end else if (pop & (i < DEPTH - 1)) begin
+      end else if (pop_q & (i < DEPTH - 1)) begin
         entry_marker[i] <= entry_marker[(i + 1) % DEPTH];
         entry_tile[i]   <= entry_tile[(i + 1) % DEPTH];
         entry_mask[i]   <= entry_mask[(i + 1) % DEPTH];
@@ -82,9 +85,11 @@ module pfn_evict #(
     if (!rst_n) begin
       count  <= 5'd0;
       full_q <= 1'b0;
+      pop_q  <= 1'b0;
     end else begin
-      count  <= count + {4'd0, tq_push} - {4'd0, pop};
-      full_q <= (count + {4'd0, tq_push} - {4'd0, pop}) >= (DEPTH - 1);
+      count  <= count + {4'd0, tq_push} - {4'd0, pop_q};
+      full_q <= (count + {4'd0, tq_push} - {4'd0, pop_q}) >= (DEPTH - 1);
+      pop_q  <= pop;
     end
   end
 
@@ -161,7 +166,7 @@ module pfn_evict #(
     end else begin
       case (walk)
         WALK_IDLE: begin
-          if (head_valid)
+          if (head_valid & ~pop_q)
             walk <= WALK_TILES;
         end
         WALK_TILES: begin
@@ -265,6 +270,6 @@ module pfn_evict #(
   assign rq_first = tile_first & (read_cell == 6'd0);
   assign rq_last  = tile_last & (read_cell == 6'd63);
 
-  assign evict_idle = (walk == WALK_IDLE) & ~next_valid & ~active & ~head_valid & (credit == CREDIT_INIT);
+  assign evict_idle = (walk == WALK_IDLE) & ~next_valid & ~active & ~head_valid & ~pop_q & (credit == CREDIT_INIT);
 
 endmodule

@@ -40,62 +40,113 @@ module pfn_ingress (
   localparam [1:0] TYPE_END    = 2'd3;
 
   // =========================================================================
+  // Input register
+  // =========================================================================
+
+  // The port is registered without an enable at the west edge, so pt_tvalid
+  // drives a single flop and the buffer enables start from a register.
+  reg          ready_q;
+  reg          in_valid;
+  reg  [127:0] in_data;
+  reg          in_last;
+  reg          in_user;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= pt_tvalid & ready_q;
+  end
+
+  always @(posedge clk) begin
+    in_data <= pt_tdata;
+    in_last <= pt_tlast;
+    in_user <= pt_tuser;
+  end
+
+  assign pt_ready = ready_q;
+
+  // =========================================================================
   // Skid buffer
   // =========================================================================
 
-  reg          ready_q;
+  // The main register and two skid entries form a queue of three. Two beats
+  // can be on their way when ready falls (one in the input register, one on
+  // the port), so ready is kept only while at most one entry stays full.
   reg          main_valid;
   reg  [127:0] main_data;
   reg          main_last;
   reg          main_user;
-  reg          skid_valid;
-  reg  [127:0] skid_data;
-  reg          skid_last;
-  reg          skid_user;
-  wire         accept;
+  reg  [1:0]   skid_valid;
+  reg  [127:0] skid_data [0:1];
+  reg  [1:0]   skid_last;
+  reg  [1:0]   skid_user;
   wire         stall;
   wire         main_free;
-  wire         skid_valid_next;
+  wire         main_from_skid;
+  wire         main_from_input;
+  wire [1:0]   skid_valid_next;
+  wire         skid_0_from_skid;
+  wire         skid_0_from_input;
+  wire         skid_1_from_input;
+  wire         main_valid_next;
+  wire [1:0]   fill_next;
 
-  assign accept    = pt_tvalid & ready_q;
-  assign main_free = ~main_valid | ~stall;
+  assign main_free         = ~main_valid | ~stall;
+  assign main_from_skid    = main_free & skid_valid[0];
+  assign main_from_input   = main_free & ~skid_valid[0] & in_valid;
 
-  assign skid_valid_next = skid_valid ? ~main_free : (accept & ~main_free);
+  // entry 0 is the older skid entry
+  assign skid_0_from_skid  = main_free & skid_valid[1];
+  assign skid_0_from_input = in_valid & (main_free ? (skid_valid[0] & ~skid_valid[1]) : ~skid_valid[0]);
+  assign skid_1_from_input = in_valid & (main_free ? skid_valid[1] : skid_valid[0]);
+
+  assign main_valid_next    = main_free ? (skid_valid[0] | in_valid) : 1'b1;
+  assign skid_valid_next[0] = main_free ? (skid_valid[1] | (skid_valid[0] & in_valid)) : (skid_valid[0] | in_valid);
+  assign skid_valid_next[1] = main_free ? (skid_valid[1] & in_valid) : (skid_valid[1] | (skid_valid[0] & in_valid));
+
+  assign fill_next = {1'b0, main_valid_next} + {1'b0, skid_valid_next[0]} + {1'b0, skid_valid_next[1]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_valid <= 2'b00;
     end else begin
-      ready_q    <= ~skid_valid_next & port_open & ~port_hold;
+      ready_q    <= (fill_next <= 2'd1) & port_open & ~port_hold;
+      main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      if (main_free)
-        main_valid <= skid_valid | accept;
     end
   end
 
   always @(posedge clk) begin
-    if (main_free & skid_valid) begin
-      main_data <= skid_data;
-      main_last <= skid_last;
-      main_user <= skid_user;
-    end else if (main_free & accept) begin
-      main_data <= pt_tdata;
-      main_last <= pt_tlast;
-      main_user <= pt_tuser;
+    if (main_from_skid) begin
+      main_data <= skid_data[0];
+      main_last <= skid_last[0];
+      main_user <= skid_user[0];
+    end else if (main_from_input) begin
+      main_data <= in_data;
+      main_last <= in_last;
+      main_user <= in_user;
     end
   end
 
   always @(posedge clk) begin
-    if (accept & ~main_free) begin
-      skid_data <= pt_tdata;
-      skid_last <= pt_tlast;
-      skid_user <= pt_tuser;
+    if (skid_0_from_skid) begin
+      skid_data[0] <= skid_data[1];
+      skid_last[0] <= skid_last[1];
+      skid_user[0] <= skid_user[1];
+    end else if (skid_0_from_input) begin
+      skid_data[0] <= in_data;
+      skid_last[0] <= in_last;
+      skid_user[0] <= in_user;
+    end
+    if (skid_1_from_input) begin
+      skid_data[1] <= in_data;
+      skid_last[1] <= in_last;
+      skid_user[1] <= in_user;
     end
   end
-
-  assign pt_ready = ready_q;
 
   // =========================================================================
   // Header decode
@@ -446,29 +497,55 @@ module pfn_ingress (
   assign add_order  = {1'b0, end_bad & ~end_field_err & ~end_length_err & ~end_range_err};
   assign add_stray  = {1'b0, stray_beat};
 
+  // The increments are registered before the counters, so the packet
+  // checks and the 16-bit adders fall in different cycles.
+  reg  [1:0]   add_length_q;
+  reg  [1:0]   add_stray_q;
+  reg  [1:0]   add_field_q;
+  reg  [1:0]   add_range_q;
+  reg  [1:0]   add_order_q;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      add_length_q <= 2'd0;
+      add_stray_q  <= 2'd0;
+      add_field_q  <= 2'd0;
+      add_range_q  <= 2'd0;
+      add_order_q  <= 2'd0;
       count_length <= 16'd0;
       count_stray  <= 16'd0;
       count_field  <= 16'd0;
       count_range  <= 16'd0;
       count_order  <= 16'd0;
     end else begin
-      count_length <= saturate(count_length, add_length);
-      count_stray  <= saturate(count_stray,  add_stray);
-      count_field  <= saturate(count_field,  add_field);
-      count_range  <= saturate(count_range,  add_range);
-      count_order  <= saturate(count_order,  add_order);
+      add_length_q <= add_length;
+      add_stray_q  <= add_stray;
+      add_field_q  <= add_field;
+      add_range_q  <= add_range;
+      add_order_q  <= add_order;
+      count_length <= saturate(count_length, add_length_q);
+      count_stray  <= saturate(count_stray,  add_stray_q);
+      count_field  <= saturate(count_field,  add_field_q);
+      count_range  <= saturate(count_range,  add_range_q);
+      count_order  <= saturate(count_order,  add_order_q);
     end
   end
 
+  // Both sums come from the count alone, so the registered increment only
+  // picks one at the end.
   function [15:0] saturate;
     input [15:0] count;
     input [1:0]  add;
-    reg   [16:0] sum;
+    reg   [16:0] plus_one;
+    reg   [16:0] plus_two;
     begin
-      sum = {1'b0, count} + {15'd0, add};
-      saturate = sum[16] ? 16'hFFFF : sum[15:0];
+      plus_one = {1'b0, count} + 17'd1;
+      plus_two = {1'b0, count} + 17'd2;
+      case (add)
+        2'd0:    saturate = count;
+        2'd1:    saturate = plus_one[16] ? 16'hFFFF : plus_one[15:0];
+        default: saturate = plus_two[16] ? 16'hFFFF : plus_two[15:0];
+      endcase
     end
   endfunction
 
@@ -478,6 +555,6 @@ module pfn_ingress (
   assign err_range  = count_range;
   assign err_order  = count_order;
 
-  assign ingress_idle = ~main_valid & ~skid_valid & ~in_packet & ~(|buf_full) & ~pk_valid_q & ~frame_open;
+  assign ingress_idle = ~in_valid & ~main_valid & ~(|skid_valid) & ~in_packet & ~(|buf_full) & ~pk_valid_q & ~frame_open;
 
 endmodule

@@ -2,7 +2,9 @@
 // pfn_spine_stage.v : spine register stage for one slice column
 // ===========================================================================
 
-module pfn_spine_stage (
+module pfn_spine_stage #(
+  parameter WEST_END = 0
+) (
   input  wire         clk,
   input  wire         scan_en,
 
@@ -141,35 +143,49 @@ module pfn_spine_stage (
   // Read requests
   // =========================================================================
 
+  // Requests take two cycles a stage, to match the readout word, which is
+  // registered once after the hop and once after the maximum.
   reg          rq_valid_q;
   reg  [5:0]   rq_cell_q;
   reg  [7:0]   rq_mask_q;
   reg          rq_first_q;
   reg          rq_last_q;
+  reg          rq_valid_out;
+  reg  [5:0]   rq_cell_out;
+  reg  [7:0]   rq_mask_out;
+  reg          rq_first_out;
+  reg          rq_last_out;
 
   always @(posedge clk) begin
     if (!rst_q) begin
-      rq_valid_q <= 1'b0;
-      rq_mask_q  <= 8'd0;
+      rq_valid_q   <= 1'b0;
+      rq_mask_q    <= 8'd0;
+      rq_valid_out <= 1'b0;
+      rq_mask_out  <= 8'd0;
     end else begin
-      rq_valid_q <= rq_valid_west;
-      rq_mask_q  <= rq_mask_west;
+      rq_valid_q   <= rq_valid_west;
+      rq_mask_q    <= rq_mask_west;
+      rq_valid_out <= rq_valid_q;
+      rq_mask_out  <= rq_mask_q;
     end
   end
 
   always @(posedge clk) begin
-    rq_cell_q  <= rq_cell_west;
-    rq_first_q <= rq_first_west;
-    rq_last_q  <= rq_last_west;
+    rq_cell_q    <= rq_cell_west;
+    rq_first_q   <= rq_first_west;
+    rq_last_q    <= rq_last_west;
+    rq_cell_out  <= rq_cell_q;
+    rq_first_out <= rq_first_q;
+    rq_last_out  <= rq_last_q;
   end
 
-  assign north_rd_sel  = rq_mask_q[0];
-  assign south_rd_sel  = rq_mask_q[1];
-  assign rq_valid_east = rq_valid_q;
-  assign rq_cell_east  = rq_cell_q;
-  assign rq_mask_east  = {2'b00, rq_mask_q[7:2]};
-  assign rq_first_east = rq_first_q;
-  assign rq_last_east  = rq_last_q;
+  assign north_rd_sel  = rq_mask_out[0];
+  assign south_rd_sel  = rq_mask_out[1];
+  assign rq_valid_east = rq_valid_out;
+  assign rq_cell_east  = rq_cell_out;
+  assign rq_mask_east  = {2'b00, rq_mask_out[7:2]};
+  assign rq_first_east = rq_first_out;
+  assign rq_last_east  = rq_last_out;
 
   // =========================================================================
   // Readout word
@@ -191,15 +207,15 @@ module pfn_spine_stage (
       pair_valid   <= 1'b0;
       word_valid_q <= 1'b0;
     end else begin
-      flow_valid   <= {flow_valid[1:0], rq_valid_q};
+      flow_valid   <= {flow_valid[1:0], rq_valid_out};
       pair_valid   <= flow_valid[2];
       word_valid_q <= pair_valid;
     end
   end
 
   always @(posedge clk) begin
-    flow_first   <= {flow_first[2:0], rq_first_q};
-    flow_last    <= {flow_last[2:0], rq_last_q};
+    flow_first   <= {flow_first[2:0], rq_first_out};
+    flow_last    <= {flow_last[2:0], rq_last_out};
     word_first_q <= flow_first[3];
     word_last_q  <= flow_last[3];
   end
@@ -230,6 +246,25 @@ module pfn_spine_stage (
     pair_q <= pair_max;
   end
 
+  // The west word is registered beside this stage before the maximum, in
+  // the cycle that loads the pair maximum, so the hop between stages is
+  // wire alone. The west end has no word to take.
+  wire [511:0] word_in;
+
+  generate
+    if (WEST_END) begin : g_west_end
+      assign word_in = 512'd0;
+    end else begin : g_word_in
+      reg [511:0] word_in_q;
+
+      always @(posedge pair_gclk) begin
+        word_in_q <= word_west;
+      end
+
+      assign word_in = word_in_q;
+    end
+  endgenerate
+
   // merge with the west word
   reg  [511:0] word_q;
   reg  [511:0] word_max;
@@ -238,10 +273,10 @@ module pfn_spine_stage (
 
   always @(*) begin
     for (c = 0; c < 64; c = c + 1) begin
-      if (pair_q[8*c +: 8] >= word_west[8*c +: 8])
+      if (pair_q[8*c +: 8] >= word_in[8*c +: 8])
         word_max[8*c +: 8] = pair_q[8*c +: 8];
       else
-        word_max[8*c +: 8] = word_west[8*c +: 8];
+        word_max[8*c +: 8] = word_in[8*c +: 8];
     end
   end
 

@@ -4,7 +4,8 @@
 
 // The kit ships only an empty stub for this macro. Reads return the old word
 // on a write. With ce low the output holds. +sram_fault=PATH sticks bit 0 of
-// word 0 at 1 in the instance whose path ends in PATH, for BIST tests.
+// word 0 at 1 in the instance whose path ends in PATH, for BIST tests, and
+// +sram_fault_zero=PATH sticks the same bit at 0.
 module fakeram7_64x256 (
   output reg  [255:0] rd_out,
   input  wire [5:0]   addr_in,
@@ -16,23 +17,32 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
   reg         faulty;
+  reg         faulty_zero;
   string      fault_path;
   string      own_path;
 
+  function automatic bit path_matches(string path);
+    if (path.len() > own_path.len())
+      return 0;
+    return own_path.substr(own_path.len() - path.len(), own_path.len() - 1) == path;
+  endfunction
+
   initial begin
-    faulty = 1'b0;
-    own_path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      if (fault_path.len() <= own_path.len())
-        if (own_path.substr(own_path.len() - fault_path.len(), own_path.len() - 1) == fault_path)
-          faulty = 1'b1;
-    end
+    faulty      = 1'b0;
+    faulty_zero = 1'b0;
+    own_path    = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path))
+      faulty = path_matches(fault_path);
+    if ($value$plusargs("sram_fault_zero=%s", fault_path))
+      faulty_zero = path_matches(fault_path);
   end
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
-        mem[addr_in] <= (faulty && addr_in == 6'd0) ? (wd_in | 256'd1) : wd_in;
+        mem[addr_in] <= (addr_in != 6'd0) ? wd_in :
+                        faulty      ? (wd_in | 256'd1) :
+                        faulty_zero ? (wd_in & ~256'd1) : wd_in;
       rd_out <= mem[addr_in];
     end
   end

@@ -5,7 +5,8 @@
 // The kit model ORs each write into the old word; this one stores it. Reads
 // return the old word on a write. With ce low the output holds.
 // +sram_fault=PATH sticks bit 0 of word 0 at 1 in the instance whose path
-// ends in PATH, for BIST tests.
+// ends in PATH, for BIST tests, and +sram_fault_zero=PATH sticks the same
+// bit at 0.
 module fakeram_256x64 (
   output reg  [63:0]  rd_out,
   input  wire [7:0]   addr_in,
@@ -17,23 +18,32 @@ module fakeram_256x64 (
 
   reg [63:0]  mem [0:255];
   reg         faulty;
+  reg         faulty_zero;
   string      fault_path;
   string      own_path;
 
+  function automatic bit path_matches(string path);
+    if (path.len() > own_path.len())
+      return 0;
+    return own_path.substr(own_path.len() - path.len(), own_path.len() - 1) == path;
+  endfunction
+
   initial begin
-    faulty = 1'b0;
-    own_path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      if (fault_path.len() <= own_path.len())
-        if (own_path.substr(own_path.len() - fault_path.len(), own_path.len() - 1) == fault_path)
-          faulty = 1'b1;
-    end
+    faulty      = 1'b0;
+    faulty_zero = 1'b0;
+    own_path    = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path))
+      faulty = path_matches(fault_path);
+    if ($value$plusargs("sram_fault_zero=%s", fault_path))
+      faulty_zero = path_matches(fault_path);
   end
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
-        mem[addr_in] <= (faulty && addr_in == 8'd0) ? (wd_in | 64'd1) : wd_in;
+        mem[addr_in] <= (addr_in != 8'd0) ? wd_in :
+                        faulty      ? (wd_in | 64'd1) :
+                        faulty_zero ? (wd_in & ~64'd1) : wd_in;
       rd_out <= mem[addr_in];
     end
   end

@@ -130,7 +130,7 @@ The top's units are listed in the table below.
 =====================  =======================================================================
 Unit                   Function
 =====================  =======================================================================
-``pfn_ingress``        Point stream skid buffer with a registered ``pt_tready``, store-and-forward
+``pfn_ingress``        Point stream input register and queue with a registered ``pt_tready``, store-and-forward
                        packet buffers, header decode, drop rules and error counters, frame start
                        and canvas size, control register
 ``pfn_dispatch``       Piece rotation over slices 0 to 7, one credit counter per slice, tile-close
@@ -157,9 +157,11 @@ stages, the egress FIFO, the ingress packet buffers and the dispatch bus.
 4.1 Ingress
 -----------
 
-The point stream is registered at the west edge. ``pt_tready`` is driven from
-a register, and a skid buffer takes the beat that can arrive in the cycle
-after it falls. Each packet is then held in flip-flops until its last beat has
+The point stream is registered at the west edge in a plain input register
+with no enable, so ``pt_tvalid`` loads no wide enable. A queue of three beats
+behind it takes the beats that can arrive after ``pt_tready`` falls.
+``pt_tready`` is driven from a register and stays high while at most one
+queue entry is full. Each packet is then held in flip-flops until its last beat has
 been checked, in one of two buffers of 17 beats of 128 bits, so one buffer
 fills while the other drains to the dispatcher. A packet that breaks a rule of
 the Jacana-PFN Interface Specification (section 2.4) is dropped whole and
@@ -188,8 +190,14 @@ be checking the first chunk of the next frame, which has to take the new size.
 
 The dispatcher follows these rules.
 
-#. A rotation pointer names the slice for the next piece. It is slice 0 after
-   reset and advances by one, modulo 8, each time a piece starts.
+#. A new piece goes to the next slice in the rotation after the slice of the
+   previous piece that has room for a whole chunk (17 free entries). A slice
+   short of room is passed over in that round, so one slice's backlog does
+   not hold the stream while the others run dry. If no slice has room, the
+   piece waits for the next slice in the rotation. The choice is computed
+   from registered room flags and is two cycles old, while the credit check
+   at the send uses the current count. After reset the previous piece counts
+   as slice 7, so the first piece goes to slice 0.
 #. A piece starts at the first chunk of a tile, and at a later chunk of the
    same tile once the beats sent in the current piece (headers and point
    pairs) have reached the threshold.
@@ -284,14 +292,15 @@ reading a level, is immune to the delay of the spine stages.
 5.3 Wavefront
 -------------
 
-A read (cell, mask and frame flags) leaves the evictor and moves east one
-spine stage a cycle. Stage k presents it to slices 2k and 2k+1 with
+A read (cell, mask and frame flags) leaves the evictor and moves east two
+cycles per spine stage. Stage k presents it to slices 2k and 2k+1 with
 ``rd_req_sel`` taken from their mask bits, and each slice answers three cycles
 later with its copy of the cell, or zeros when not selected. Stage k registers
-the byte-wise maximum of its two slices' words, and in the next cycle the
-maximum of that register and the word from stage k-1. Because the request
-reaches each stage one cycle after the stage to its west, the word arriving
-from the west always belongs to the same read. Every answer therefore reaches
+the byte-wise maximum of its two slices' words, and registers the word from
+stage k-1 before it takes the maximum of the two, so a hop of one slice column
+(about 216 um) and an 8-bit maximum never share a cycle. Because the request
+and the word both take two cycles per stage, the word arriving from the west
+always belongs to the same read. Every answer therefore reaches
 the egress the same number of cycles after its read left the evictor. Cells
 leave in the order of their reads with no gaps, only 512 wires run east, and a
 zero tile is an ordinary wavefront with an empty mask.
@@ -302,15 +311,18 @@ zero tile is an ordinary wavefront with an empty mask.
 The evictor sends a read only against an egress credit, and a credit returns
 when a word moves from the FIFO into an output slot. The egress FIFO is as
 deep as this credit loop, so a read can leave every cycle while
-``cv_tready`` is high. A word enters the FIFO 10 cycles after its read leaves
-the evictor and the credit takes 5 more to return, so the FIFO holds 15
+``cv_tready`` is high. A word enters the FIFO 14 cycles after its read leaves
+the evictor and the credit takes 5 more to return, so the FIFO holds 19
 entries of 512 bits.
 
 Two output slots at the east edge drive ``cv_tdata``, ``cv_tlast`` and
 ``cv_tuser`` through a multiplexer whose select is a register, and
 ``cv_tvalid`` comes from a register. ``cv_tready`` arrives late (section 11),
-so it reaches only the slot flags and the select register, never the enables
-of the 512-bit registers. A slot freed by a transfer is refilled from the FIFO
+so it reaches only 18 registers next to the pins: the slot flags, the port
+flags and 16 copies of the output select, one for each group of 32 data bits.
+Both next states of these registers (beat leaves, beat stays) are formed from
+registers, and ``cv_tready`` only chooses between them. It never reaches the
+enables of the 512-bit registers. A slot freed by a transfer is refilled from the FIFO
 in the next cycle, from the registered flags.
 
 6 Slice

@@ -88,15 +88,16 @@ module pfn_dispatch (
   integer      step;
 
   // A new piece goes to the next slice in the rotation that has room for a
-  // whole chunk (17 entries). A slice that is still short of room is passed
-  // over in this round, so one slice's backlog does not hold the stream
-  // while the others run dry. The room flags and the choice are registered,
-  // so the choice is two cycles old; the credit check at the send still
+  // whole chunk. A slice that is still short of room is passed over in this
+  // round, so one slice's backlog does not hold the stream while the others
+  // run dry. The room flags and the choice are registered, so the choice is
+  // two cycles old; room is therefore 20 entries (17 for a chunk, one for a
+  // tile close, two for the age), and the credit check at the send still
   // uses the current count.
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_room
       always @(posedge clk) begin
-        room[k] <= (credit[k] >= 9'd17);
+        room[k] <= (credit[k] >= 9'd20);
       end
     end
   endgenerate

@@ -49,7 +49,7 @@ FORCE:
 .NOTPARALLEL:
 
 .PHONY: place slice-synth slice-floorplan slice-place slice-views top-synth top-place \
-        check-floorplan slack picture equivalence ci clean tool-versions FORCE
+        check-floorplan slack picture images equivalence ci clean tool-versions FORCE
 
 # ---------------------------------------------------------------------------
 # pfn_slice
@@ -162,6 +162,14 @@ $(SLICE)/placed.png: $(call stamps,flow/pfn_slice/picture.tcl $(SLICE)/placed.de
 $(TOP)/placed.png: $(call stamps,flow/jacana_pfn/picture.tcl $(TOP)/placed.def $(SLICE)/pfn_slice.lef)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/jacana_pfn/picture.tcl \
 	  > $(TOP)/logs/picture.log 2>&1 || $(call log_tail,$(TOP)/logs/picture.log)
+
+# Small copies for the README, committed as doc/images/LEVEL_placed.png
+images: $(SLICE)/placed.def $(TOP)/placed.def
+	mkdir -p doc/images
+	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/pfn_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/pfn_slice/picture.tcl > $(SLICE)/logs/images.log 2>&1 || $(call log_tail,$(SLICE)/logs/images.log)
+	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/jacana_pfn_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/jacana_pfn/picture.tcl > $(TOP)/logs/images.log 2>&1 || $(call log_tail,$(TOP)/logs/images.log)
 
 check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def $(TOP)/scan_chains.txt $(SLICE)/pfn_slice.lef
 	CHECK_LEVEL=pfn_slice  CHECK_DEF=$(SLICE)/placed.def openroad -no_init -exit scripts/check_floorplan.tcl

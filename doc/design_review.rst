@@ -17,7 +17,8 @@ budgets across the hierarchy and the corners. Only faults shown by a failing
 case were kept. Rows R1 to R11 come from that review. A second review of the
 plan with those fixes in place found S1 to S6. S7 was found by the
 testbench's sustained workload run, not by reading, and changes the plan's
-default piece threshold. A later change to the architecture is reviewed in
+default piece threshold. S8 comes from the same run and was then reviewed by
+reading together with S9, which that review found. A later change to the architecture is reviewed in
 the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
@@ -210,3 +211,25 @@ table below.
      - The default threshold is 16 beats, so each full chunk closes a piece
        and the delay is at most 640 cycles. The same workload then took 2688.
      - workload
+   * - S8
+     - A strict rotation sends the next piece to a slice that is still busy
+       with full chunks while a slice that had short chunks waits empty. The
+       sustained workload then met its limit by 0.1% (2689 against 2692).
+     - Serious
+     - A new piece goes to the next slice in the rotation that has room for
+       a whole chunk; a slice short of room passes its turn. Pieces still
+       start in rotation order among the slices that can take them, and tiles
+       leave in raster order. The reference model of engines started in turn
+       is thereby followed in order, not strictly in turn; this departure is
+       open with the customer.
+     - workload
+   * - S9
+     - The rotation's room flags are two cycles old. A slice with exactly 17
+       free entries could be chosen after a tile close had taken one, and the
+       piece's last beat then waits on a slice whose bank is blocked, while
+       other slices have room.
+     - Minor
+     - Room means 20 free entries: 17 for a chunk, one for a tile close and
+       two for the flags' age.
+     - workload
+

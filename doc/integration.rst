@@ -9,7 +9,7 @@ Integration Notes
 1 Design
 ========
 
-``jacana_pfn`` is a hard macro of about 800 x 380 um that encodes lidar
+``jacana_pfn`` is a hard macro of about 840 x 370 um that encodes lidar
 pillars into a bird's-eye-view canvas. It takes points from the voxelizer on a
 128-bit AXI4-Stream on its west edge and sends canvas cells to the NPU on a
 512-bit AXI4-Stream on its east edge. A TAP on its own clock runs memory BIST
@@ -20,8 +20,11 @@ Specification.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views from a clean checkout and writes them to
-``build/handoff/``. They are listed in the table below.
+The hand-off views are listed in the table below. The flow reaches placement
+at both levels so far, so only the slice's LEF and Liberty views and the
+placed netlists exist yet (``make place``, in ``build/pfn_slice/`` and
+``build/jacana_pfn/``). The GDS, SPEF and the top's own views follow from the
+routed flow, which will write all of them to ``build/handoff/``.
 
 ===========  ============================================================  ================================
 View         Contents                                                      File

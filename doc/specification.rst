@@ -91,9 +91,9 @@ N = 592 and comes to about 16 at the average tile.
 
 Tiles are therefore split into pieces. A piece closes at the first chunk
 boundary after a threshold of beats, and the tile's next piece goes to the
-next slice in the rotation. Every slice then receives one eighth of the points
-whatever the tile sizes, and a dense tile lies in up to eight slices, or goes
-round the rotation again. The threshold is a field of the control register
+next slice in the rotation that has room for it (section 4.2). The slices
+then share the points whatever the tile sizes, and a dense tile lies in up to
+eight slices, or goes round the rotation again. The threshold is a field of the control register
 with a default of 16 beats, so that every full chunk closes a piece. A piece
 is at most 16 beats longer than the threshold.
 
@@ -102,7 +102,17 @@ leave in raster order. The slice holding a tile's last piece delays that
 tile's eviction by the piece's MAC time (20 cycles a point), and meanwhile
 every other slice can take only one tile beyond its finished one. With pieces
 of 128 beats the delay reached 5,120 cycles and the stream stopped between
-dense and light tiles. At 16 beats it is at most 640 cycles.
+dense and light tiles. At 16 beats a piece holds at most 60 points (a chunk
+of 28 points, 15 beats, and then a full one), or 1,200 cycles.
+
+With a strict rotation and this threshold the sustained workload measured
+2689 cycles per 1,000 points, inside the limit of 2692 by 0.1%. A slice that
+received short chunks frees its buffer sooner than one that received full
+ones, so the next slice in a strict rotation is often the one still busy. The
+rotation therefore passes over a slice that has no room for a chunk, which
+brought the figure to 2550 (runs b04 and b06). Pieces still start in rotation
+order among the slices that can take them, and tiles are still read out in
+raster order.
 
 3 Structure
 ===========
@@ -318,8 +328,9 @@ entries of 512 bits.
 Two output slots at the east edge drive ``cv_tdata``, ``cv_tlast`` and
 ``cv_tuser`` through a multiplexer whose select is a register, and
 ``cv_tvalid`` comes from a register. ``cv_tready`` arrives late (section 11),
-so it reaches only 18 registers next to the pins: the slot flags, the port
-flags and 16 copies of the output select, one for each group of 32 data bits.
+so it reaches only a few registers next to the pins: the slot flags, the port
+flags (``cv_tvalid``, ``cv_tlast``, ``cv_tuser``) and 16 copies of the output
+select, one for each group of 32 data bits.
 Both next states of these registers (beat leaves, beat stays) are formed from
 registers, and ``cv_tready`` only chooses between them. It never reaches the
 enables of the 512-bit registers. A slot freed by a transfer is refilled from the FIFO
@@ -751,7 +762,8 @@ Path                                                  Inside         Usable
 ====================================================  =============  =====================
 Register to register, ``clk``                         714 ps         about 660 ps
 SRAM read to register (8-bit compare, 2:1 select)     after 218 ps   about 400 ps of logic
-Spine hop, one slice column, one 8-bit maximum        one cycle
+Spine hop, one slice column (about 216 um)            one cycle
+Slice output register to 8-bit maximum to spine       714 ps         about 640 ps
 Top register to slice register                        714 ps         about 640 ps
 ``pt_*`` port to first or from last register (40%)    428 ps         about 370 ps
 ``cv_tready`` to slot flags (65%)                     250 ps         about 200 ps

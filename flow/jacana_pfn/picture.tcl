@@ -24,4 +24,11 @@ foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 
-save_image -width 4000 {*}$options $build_dir/placed.png
+# The committed copy in doc/images is drawn smaller, by make images
+set width 4000
+set picture $build_dir/placed.png
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width   $::env(PICTURE_WIDTH)
+  set picture $::env(PICTURE_FILE)
+}
+save_image -width $width {*}$options $picture

@@ -20,4 +20,11 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Nets/Signal Nets/Clock} {
   lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options $build_dir/placed.png
+# The committed copy in doc/images is drawn smaller, by make images
+set width 2400
+set picture $build_dir/placed.png
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width   $::env(PICTURE_WIDTH)
+  set picture $::env(PICTURE_FILE)
+}
+save_image -width $width {*}$options $picture

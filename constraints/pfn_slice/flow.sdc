@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # The functional clock and budgets, with scan_en and scan_mode left free,
-# so the flow also times and repairs the shift and reset bypass paths.
-# Sign-off holds them by case analysis in each mode.
+# so the flow also times and repairs the shift paths. Sign-off holds them
+# by case analysis in each mode. rst_n reaches only its edge register in
+# every mode, so the timing views give it one register's setup.
 
 set here [file dirname [info script]]
 

@@ -13,9 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_paths $build_dir/reports/place_func_paths.txt 30
 
-# Synthesis merges the reset bypass mux into the reset logic of the
-# registers, where case analysis on scan_mode no longer cuts rst_n off, so
-# rst_n still reaches the registers here. Paths from the registers and the
-# other inputs are listed apart.
+# Paths from the registers and the data inputs, without rst_n, which
+# reaches only its edge register
 set starts [concat [all_registers -clock_pins] [get_ports -quiet {dp_* rd_req_* bist_start}]]
 report_paths $build_dir/reports/place_func_paths_no_reset.txt 30 $starts

@@ -40,8 +40,9 @@ module pfn_slice #(
   always @(posedge clk)
     rst_stage_n <= rst_n;
 
-  // In scan test the reset comes straight from the port, so it stays controllable
-  wire reset = scan_mode ? !rst_n : !rst_stage_n;
+  // The reset is used only from its edge register, in scan test as well,
+  // where that register is on a chain and so stays controllable.
+  wire reset = !rst_stage_n;
 
   always @(posedge clk) begin
     if (reset)
@@ -240,11 +241,11 @@ module pfn_slice #(
   // MAC array
   // =========================================================================
 
-  wire         capture_strobe;
-  wire         capture_half;
-  wire         capture_last;
-  wire [639:0] sums;
-  wire         mac_busy;
+  wire          capture_strobe;
+  wire          capture_half;
+  wire          capture_last;
+  wire [1279:0] sums;
+  wire          mac_busy;
 
   slice_mac_array #(
     .COLUMNS (COLUMNS)

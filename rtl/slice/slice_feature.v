@@ -36,6 +36,36 @@ module slice_feature (
   localparam KIND_CLOSE  = 2'd2;
 
   // =========================================================================
+  // Prefix adder
+  // =========================================================================
+
+  // left + right + carry_in, with the carries from a Sklansky tree. Bits
+  // above the width that a caller uses are left unread and fall away.
+  function [39:0] prefix_sum;
+    input [39:0] left;
+    input [39:0] right;
+    input        carry_in;
+    reg   [39:0] generate_bits;
+    reg   [39:0] propagate_bits;
+    reg   [39:0] group_propagate;
+    integer      level;
+    integer      position;
+    begin
+      generate_bits    = left & right;
+      propagate_bits   = left ^ right;
+      generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+      group_propagate  = propagate_bits;
+      for (level = 0; level < 6; level = level + 1)
+        for (position = 0; position < 40; position = position + 1)
+          if (((position >> level) & 1) == 1) begin
+            generate_bits[position]   = generate_bits[position] | (group_propagate[position] & generate_bits[((position >> level) << level) - 1]);
+            group_propagate[position] = group_propagate[position] & group_propagate[((position >> level) << level) - 1];
+          end
+      prefix_sum = propagate_bits ^ {generate_bits[38:0], carry_in};
+    end
+  endfunction
+
+  // =========================================================================
   // Entry acceptance
   // =========================================================================
 
@@ -70,17 +100,28 @@ module slice_feature (
   reg  [8:0]  factor_x;
   reg  [8:0]  factor_y;
   reg  [15:0] addend;
+  reg         carry_x;
+  reg         carry_y;
 
-  // centre = origin + {tile, cell bits} * pitch, one factor bit a cycle
+  // centre = origin + {tile, cell bits} * pitch, one factor bit a cycle. The
+  // bytes add apart with the carry registered between them, and a tenth
+  // cycle adds the last carry.
   always @(posedge clk) begin
     if (reset) begin
       multiply_count <= 4'd0;
     end else if (accept_header) begin
-      multiply_count <= 4'd9;
+      multiply_count <= 4'd10;
     end else if (multiply_count != 4'd0) begin
       multiply_count <= multiply_count - 4'd1;
     end
   end
+
+  wire [15:0] term_x = factor_x[0] ? addend : 16'd0;
+  wire [15:0] term_y = factor_y[0] ? addend : 16'd0;
+  wire [8:0]  low_x  = {1'b0, centre_x[7:0]} + {1'b0, term_x[7:0]};
+  wire [8:0]  low_y  = {1'b0, centre_y[7:0]} + {1'b0, term_y[7:0]};
+  wire [7:0]  high_x = centre_x[15:8] + term_x[15:8] + {7'd0, carry_x};
+  wire [7:0]  high_y = centre_y[15:8] + term_y[15:8] + {7'd0, carry_y};
 
   always @(posedge clk) begin
     if (accept_header) begin
@@ -92,11 +133,13 @@ module slice_feature (
       factor_x <= {entry_data[13:8], entry_data[26:24]};
       factor_y <= {entry_data[19:14], entry_data[29:27]};
       addend   <= pitch;
+      carry_x  <= 1'b0;
+      carry_y  <= 1'b0;
     end else if (multiply_count != 4'd0) begin
-      if (factor_x[0])
-        centre_x <= centre_x + addend;
-      if (factor_y[0])
-        centre_y <= centre_y + addend;
+      centre_x <= {high_x, low_x[7:0]};
+      centre_y <= {high_y, low_y[7:0]};
+      carry_x  <= low_x[8];
+      carry_y  <= low_y[8];
       factor_x <= factor_x >> 1;
       factor_y <= factor_y >> 1;
       addend   <= addend << 1;
@@ -108,7 +151,6 @@ module slice_feature (
   // =========================================================================
 
   reg  [127:0] pair_data;
-  reg          pair_high;
 
   wire diff_move  = diff_valid && (!point_valid || point_take);
   wire diff_issue = (pair_left != 2'd0) && (multiply_count == 4'd0) && (!diff_valid || diff_move);
@@ -134,26 +176,25 @@ module slice_feature (
 
   pfn_clock_gate u_pair_gate (
     .clk     (clk),
-    .en      (accept_pair || reset),
+    .en      (accept_pair || diff_issue || reset),
     .test_en (scan_en),
     .gclk    (pair_clk)
   );
 
-  always @(posedge pair_clk)
-    pair_data <= entry_data;
-
-  always @(posedge clk) begin
+  // The upper point moves down after the first issue, so the differences
+  // always take the low half
+  always @(posedge pair_clk) begin
     if (accept_pair)
-      pair_high <= 1'b0;
-    else if (diff_issue)
-      pair_high <= 1'b1;
+      pair_data <= entry_data;
+    else
+      pair_data[63:0] <= pair_data[127:64];
   end
 
   // =========================================================================
   // Differences in 17 bits
   // =========================================================================
 
-  wire [63:0] point = pair_high ? pair_data[127:64] : pair_data[63:0];
+  wire [63:0] point = pair_data[63:0];
 
   wire [16:0] operand_a [0:9];
   wire [16:0] operand_b [0:9];
@@ -201,11 +242,22 @@ module slice_feature (
     .gclk    (diff_clk)
   );
 
-  integer lane;
+  wire [16:0] lane_difference [0:9];
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 10; lane = lane + 1) begin : g_lane
+      wire [22:0] unused_bits;
+
+      assign {unused_bits, lane_difference[lane]} = prefix_sum({23'd0, operand_a[lane]}, {23'd0, ~operand_b[lane]}, 1'b1);
+    end
+  endgenerate
+
+  integer index;
 
   always @(posedge diff_clk) begin
-    for (lane = 0; lane < 10; lane = lane + 1)
-      difference[lane] <= operand_a[lane] - operand_b[lane];
+    for (index = 0; index < 10; index = index + 1)
+      difference[index] <= lane_difference[index];
     diff_last <= (chunk_left == 6'd1);
   end
 

@@ -28,7 +28,7 @@ module slice_mac_array #(
   output wire         capture_strobe,
   output wire         capture_half,
   output wire         capture_last,
-  output wire [639:0] sums,
+  output wire [1279:0] sums,
 
   output wire         busy
 );
@@ -118,19 +118,15 @@ module slice_mac_array #(
   reg                 tag1_valid;
   reg                 tag2_valid;
   reg                 tag3_valid;
-  reg                 tag4_valid;
   reg  [4:0]          tag1_word;
   reg  [4:0]          tag2_word;
   reg  [4:0]          tag3_word;
-  reg  [4:0]          tag4_word;
   reg  [SUB_BITS-1:0] tag1_sub;
   reg  [SUB_BITS-1:0] tag2_sub;
   reg  [SUB_BITS-1:0] tag3_sub;
-  reg  [SUB_BITS-1:0] tag4_sub;
   reg                 tag1_last;
   reg                 tag2_last;
   reg                 tag3_last;
-  reg                 tag4_last;
   reg  [7:0]          tag1_feature;
 
   always @(posedge clk) begin
@@ -138,12 +134,10 @@ module slice_mac_array #(
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
       tag3_valid <= 1'b0;
-      tag4_valid <= 1'b0;
     end else begin
       tag1_valid <= running;
       tag2_valid <= tag1_valid;
       tag3_valid <= tag2_valid;
-      tag4_valid <= tag3_valid;
     end
   end
 
@@ -160,22 +154,33 @@ module slice_mac_array #(
     tag3_word <= tag2_word;
     tag3_sub  <= tag2_sub;
     tag3_last <= tag2_last;
-
-    tag4_word <= tag3_word;
-    tag4_sub  <= tag3_sub;
-    tag4_last <= tag3_last;
   end
 
-  wire tag2_first = (tag2_word == 5'd0) || (tag2_word == 5'd10);
+  wire tag1_first = (tag1_word == 5'd0) || (tag1_word == 5'd10);
+
+  // Radix-4 digits of the feature, {negative, twice, once} for digits 3 to 0
+  wire [8:0]  digit_bits = {tag1_feature, 1'b0};
+  wire [11:0] tag1_digits;
+
+  genvar digit;
+  generate
+    for (digit = 0; digit < 4; digit = digit + 1) begin : g_digit
+      wire [2:0] bits = digit_bits[2*digit +: 3];
+
+      assign tag1_digits[digit]     = bits[1] ^ bits[0];
+      assign tag1_digits[4 + digit] = (bits == 3'b100) || (bits == 3'b011);
+      assign tag1_digits[8 + digit] = bits[2];
+    end
+  endgenerate
 
   // =========================================================================
   // Column groups
   // =========================================================================
 
-  wire operand_enable = tag1_valid || tag2_valid || reset;
-  wire sum_enable     = tag3_valid || reset;
+  wire operand_enable = tag1_valid || reset;
+  wire sum_enable     = tag2_valid || reset;
 
-  wire [20*SUBCYCLES*COLUMNS-1:0] column_sums;
+  wire [40*SUBCYCLES*COLUMNS-1:0] column_sums;
 
   genvar group_index;
   genvar column_index;
@@ -184,7 +189,6 @@ module slice_mac_array #(
     for (group_index = 0; group_index < GROUPS; group_index = group_index + 1) begin : g_group
       wire       group_clk;
       wire       group_sum_clk;
-      reg  [7:0] group_feature;
 
       pfn_clock_gate u_gate (
         .clk     (clk),
@@ -202,11 +206,9 @@ module slice_mac_array #(
 
       reg        group_first;
 
-      // Copies per group keep the broadcast to the columns short
-      always @(posedge group_clk) begin
-        group_feature <= tag1_feature;
-        group_first   <= tag2_first;
-      end
+      // A copy per group keeps the broadcast to the columns short
+      always @(posedge group_clk)
+        group_first <= tag1_first;
 
       for (column_index = group_index * GROUP; column_index < (group_index + 1) * GROUP && column_index < COLUMNS; column_index = column_index + 1) begin : g_column
         wire [8*SUBCYCLES-1:0] candidates;
@@ -232,16 +234,16 @@ module slice_mac_array #(
           .clk        (group_clk),
           .sum_clk    (group_sum_clk),
           .weight     (weight_byte),
-          .feature    (group_feature),
+          .digits     (tag1_digits),
           .first      (group_first),
-          .sums       (column_sums[20*SUBCYCLES*column_index +: 20*SUBCYCLES])
+          .sums       (column_sums[40*SUBCYCLES*column_index +: 40*SUBCYCLES])
         );
       end
     end
 
     // Byte b of a word is column b mod COLUMNS in sub-cycle b div COLUMNS
     for (slot = 0; slot < 32; slot = slot + 1) begin : g_sum
-      assign sums[20*slot +: 20] = column_sums[20*SUBCYCLES*(slot % COLUMNS) + 20*(slot / COLUMNS) +: 20];
+      assign sums[40*slot +: 40] = column_sums[40*SUBCYCLES*(slot % COLUMNS) + 40*(slot / COLUMNS) +: 40];
     end
   endgenerate
 
@@ -249,10 +251,10 @@ module slice_mac_array #(
   // Capture strobe after each half of the channels
   // =========================================================================
 
-  assign capture_strobe = tag4_valid && (tag4_sub == LAST_SUB) && ((tag4_word == 5'd9) || (tag4_word == 5'd19));
-  assign capture_half   = (tag4_word == 5'd19);
-  assign capture_last   = tag4_last;
+  assign capture_strobe = tag3_valid && (tag3_sub == LAST_SUB) && ((tag3_word == 5'd9) || (tag3_word == 5'd19));
+  assign capture_half   = (tag3_word == 5'd19);
+  assign capture_last   = tag3_last;
 
-  assign busy = running || tag1_valid || tag2_valid || tag3_valid || tag4_valid;
+  assign busy = running || tag1_valid || tag2_valid || tag3_valid;
 
 endmodule

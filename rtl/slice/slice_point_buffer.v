@@ -74,10 +74,10 @@ module slice_point_buffer (
       kind[write_pointer] <= write_kind;
   end
 
-  always @(posedge clk) begin
-    if (read)
-      pending_kind <= kind[read_pointer];
-  end
+  // Read every cycle, so the late read strobe is not on the path. Only the
+  // value that follows a read is used.
+  always @(posedge clk)
+    pending_kind <= kind[read_pointer];
 
   // =========================================================================
   // Point memories, one point of the pair in each

@@ -10,7 +10,7 @@ module slice_requant (
   input  wire          capture_strobe,
   input  wire          capture_half,
   input  wire          capture_last,
-  input  wire [639:0]  sums,
+  input  wire [1279:0] sums,
 
   input  wire [1023:0] scale_flat,
   input  wire [1535:0] bias_flat,
@@ -25,7 +25,7 @@ module slice_requant (
   output wire          busy
 );
 
-  localparam DEPTH = 4;
+  localparam DEPTH = 8;
 
   // =========================================================================
   // Feed sequence, eight steps of four channels
@@ -113,25 +113,29 @@ module slice_requant (
     .gclk    (capture_clk)
   );
 
-  reg [639:0] capture;
+  // Each entry is a save word and a carry word, which the units add
+  reg [1279:0] capture;
 
   always @(posedge capture_clk)
     capture <= sums;
 
-  // Unit u takes capture entries 8u to 8u+7, which are channels 16u to 16u+15
-  wire [3:0] channel_offset = {feed_index, feed_half};
+  // Unit u takes capture entries 8u to 8u+7, which are channels 16u to 16u+15.
+  // The sum is resolved in three stages first, so the scale and bias are
+  // picked by the tag of the third.
+  wire [3:0] channel_offset = {tag_index[2], tag_half[2]};
 
   genvar unit;
   generate
     for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
       wire [4:0]  entry      = {unit[1:0], feed_index};
-      wire [19:0] unit_sum   = capture[20*entry +: 20];
+      wire [39:0] unit_sum   = capture[40*entry +: 40];
       wire [15:0] unit_scale = scale_flat[16*(16*unit + channel_offset) +: 16];
       wire [23:0] unit_bias  = bias_flat[24*(16*unit + channel_offset) +: 24];
 
       slice_requant_unit u_unit (
         .clk       (requant_clk),
-        .sum       (unit_sum),
+        .sum_save  (unit_sum[19:0]),
+        .sum_carry (unit_sum[39:20]),
         .scale     (unit_scale),
         .bias      (unit_bias),
         .out_shift (out_shift),

@@ -85,19 +85,26 @@ module slice_row_queue (
   end
 
   // The head flags are registered, so the merge start and the tile address
-  // do not wait for a 64-way read.
-  wire [5:0] head_pointer = pop ? read_pointer + 6'd1 : read_pointer;
-  wire       head_bypass  = push && (write_pointer == head_pointer);
+  // do not wait for a 64-way read. Both candidates are read from registers
+  // and the pop only picks between them.
+  reg  [5:0] after_pointer;
 
   always @(posedge clk) begin
-    if (head_bypass) begin
-      next_cell  <= push_cell;
-      next_close <= push_close;
-    end else begin
-      next_cell  <= row_cell[head_pointer];
-      next_close <= close[head_pointer];
-    end
+    if (reset)
+      after_pointer <= 6'd1;
+    else if (pop)
+      after_pointer <= after_pointer + 6'd1;
   end
+
+  // A push lands at the head when the queue is empty, and just behind it
+  // when it holds one row
+  wire       after_bypass = push && (stored == 7'd1);
+  wire       head_bypass  = push && (stored == 7'd0);
+  wire [6:0] after_entry  = after_bypass ? {push_close, push_cell} : {close[after_pointer], row_cell[after_pointer]};
+  wire [6:0] head_entry   = head_bypass ? {push_close, push_cell} : {next_close, next_cell};
+
+  always @(posedge clk)
+    {next_close, next_cell} <= pop ? after_entry : head_entry;
 
   assign head_cell  = next_cell;
   assign head_close = next_close;

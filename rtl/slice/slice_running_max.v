@@ -34,10 +34,9 @@ module slice_running_max (
   reg  [1:0] event_write;
   reg  [1:0] event_read;
   reg  [2:0] event_count;
-
-  wire       head_valid = (event_count != 3'd0);
-  wire       head_close = event_entry[event_read][6];
-  wire [5:0] head_cell  = event_entry[event_read][5:0];
+  reg        head_valid;
+  reg        head_close;
+  reg  [5:0] head_cell;
 
   reg        end_pending;
 
@@ -49,26 +48,36 @@ module slice_running_max (
 
   assign event_full = (event_count == 3'd4);
 
+  wire [1:0] read_next  = event_pop ? event_read + 2'd1 : event_read;
+  wire [2:0] count_next = event_count + {2'd0, event_push} - {2'd0, event_pop};
+
   always @(posedge clk) begin
     if (reset) begin
       event_write <= 2'd0;
       event_read  <= 2'd0;
       event_count <= 3'd0;
+      head_valid  <= 1'b0;
     end else begin
       if (event_push)
         event_write <= event_write + 2'd1;
-      if (event_pop)
-        event_read <= event_read + 2'd1;
-      if (event_push && !event_pop)
-        event_count <= event_count + 3'd1;
-      else if (event_pop && !event_push)
-        event_count <= event_count - 3'd1;
+      event_read  <= read_next;
+      event_count <= count_next;
+      head_valid  <= (count_next != 3'd0);
     end
   end
 
   always @(posedge clk) begin
     if (event_push)
       event_entry[event_write] <= {event_close, event_cell};
+  end
+
+  // The head is registered, so the row push does not wait for the entry
+  // read. An entry written this cycle at the new head goes straight in.
+  always @(posedge clk) begin
+    if (event_push && (event_write == read_next))
+      {head_close, head_cell} <= {event_close, event_cell};
+    else
+      {head_close, head_cell} <= event_entry[read_next];
   end
 
   always @(posedge clk) begin
@@ -95,18 +104,9 @@ module slice_running_max (
 
   reg [7:0] maximum [0:63];
 
-  // One compare per requant unit, against the channel it writes this cycle
+  // Every channel compares against its own maximum, so no channel select
+  // lies between the requant result and the update.
   wire [3:0] position = {result_index, result_half};
-  wire [3:0] greater;
-
-  genvar unit;
-  generate
-    for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
-      wire [5:0] target  = {unit[1:0], position};
-      wire [7:0] current = maximum[target];
-      assign greater[unit] = results[8*unit +: 8] > current;
-    end
-  endgenerate
 
   // The push reads the maxima and restarts them at 0 in the same cycle
   genvar channel;
@@ -117,11 +117,12 @@ module slice_running_max (
 
       wire [7:0] incoming = results[8*UNIT +: 8];
       wire       hit      = result_valid && (position == POSITION[3:0]);
+      wire       greater  = incoming > maximum[channel];
 
       always @(posedge max_clk) begin
         if (reset)
           maximum[channel] <= 8'd0;
-        else if (hit && (push_row || greater[UNIT]))
+        else if (hit && (push_row || greater))
           maximum[channel] <= incoming;
         else if (push_row)
           maximum[channel] <= 8'd0;

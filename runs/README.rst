@@ -26,11 +26,15 @@ r02   pre a8f2c00   pfn_slice   placement   -118.7     -47.0        --      --  
 r02   pre a8f2c00   jacana_pfn  placement   -398.9     -79.9        --      --        --     10,682
 r03   a8f2c00       pfn_slice   placement   -99.8      -102.3       --      --        --     19,831
 r03   a8f2c00       jacana_pfn  placement   -493.1     -62.1        --      --        --     10,965
+r04   7b5e6ff       jacana_pfn  placement   -132.7     -8.5         --      --        --     --
+r05   aaf8afa       pfn_slice   placement   -21.1      -0.7         --      --        --     20,784
+r05   aaf8afa       jacana_pfn  placement   -64.0      -0.6         --      --        --     12,642
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 Areas are the placed cell area with the SRAMs at the slice, and without the
-slices at the top. The slice's die is 203.472 x 155.52 um (31,644 um2), so
-19,831 um2 is 62.8% utilization. The top's die is 838.656 x 368.280 um.
+slices at the top. In r03 the slice's die was 203.472 x 155.52 um (31,644
+um2), so 19,831 um2 was 62.8% utilization; in r05 it is 33,324 um2 at 62.4%.
+The top's die is 838.656 x 368.280 um in r03.
 
 2 Bench runs
 ============
@@ -45,6 +49,7 @@ b02   a8f2c00     +test=workload       threshold written as 64         2775
 b03   a8f2c00     +test=workload       threshold written as 32         2690
 b04   a8f2c00     +test=workload       threshold written as 16         2688
 b05   a8f2c00     +test=workload       threshold written as 8          2716
+b06   f7a215d     +test=workload       rotation with room, 16 beats    2550
 ====  ==========  ===================  ==============================  ==================
 
 3 Records
@@ -53,3 +58,5 @@ b05   a8f2c00     +test=workload       threshold written as 8          2716
 * r01_first_synthesis.rst: cell count by unit at the first synthesis.
 * r02_first_placement.rst: first placement of both levels and its worst paths.
 * b01_throughput.rst: the workload's throughput miss and the piece threshold.
+* r05_timing_rounds.rst: the RTL and layout changes that brought both levels
+  near the placed aim.

@@ -193,6 +193,7 @@ $(TOP)/equivalence/pass: $(call stamps,$(TOP)/placed.v $(TOP)/synth.v $(RTL_TOP)
 # The bench, the early sign-off and the lock come from the sign-off rules.
 ci:
 	$(MAKE) bench
+	$(MAKE) mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) slack

@@ -9,6 +9,7 @@ source flow/common/report_paths.tcl
 read_db $build_dir/4_2_scan_stitch.odb
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_top_wire_rc
 
 # ---------------------------------------------------------------------------
 # Repair

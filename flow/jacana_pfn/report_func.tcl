@@ -9,6 +9,7 @@ source flow/common/report_paths.tcl
 read_db $build_dir/5_place.odb
 read_sdc constraints/jacana_pfn/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_top_wire_rc
 
 estimate_parasitics -placement
 report_paths $build_dir/reports/place_func_paths.txt 40

@@ -26,6 +26,22 @@ set clock_layers   M4-M7
 set top_layer      M7
 set supply_layer   M9
 
+# Every long vertical wire of the top crosses a slice row, whose abstract
+# blocks M1 to M6, so the router must take it on M7 (the scan, test, clock
+# and reset ports reach the spine over 155 um of slice). Vertical wires are
+# estimated with the resistance of M7 for that reason, from the platform's
+# correlated layer values. They keep the default signal capacitance, which
+# is above that of M7, so the short vertical hops in the spine are not
+# under-loaded. Horizontal wires keep the default signal values.
+proc set_top_wire_rc {} {
+  set default_res 3.23151e-02
+  set default_cap 1.73323e-01
+  set m7_res      1.25311e-02
+  set_wire_rc -signal \
+    -h_resistance $default_res -h_capacitance $default_cap \
+    -v_resistance $m7_res      -v_capacitance $default_cap
+}
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -9,7 +9,7 @@ Integration Notes
 1 Design
 ========
 
-``jacana_pfn`` is a hard macro of about 840 x 370 um that encodes lidar
+``jacana_pfn`` is a hard macro of about 880 x 374 um that encodes lidar
 pillars into a bird's-eye-view canvas. It takes points from the voxelizer on a
 128-bit AXI4-Stream on its west edge and sends canvas cells to the NPU on a
 512-bit AXI4-Stream on its east edge. A TAP on its own clock runs memory BIST

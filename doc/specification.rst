@@ -41,9 +41,13 @@ Sizing parameter                ``COLUMNS``, MAC columns per slice, 32 (accepted
 Slice port prefixes             ``dp_`` dispatch, ``rd_`` readout, ``bist_``, ``scan_``
 ==============================  ==========================================================
 
-The block is built in ASAP7 and holds 72 SRAMs and an estimated 334,000 cells
-(38,000 in each slice and 30,000 in the top). The cell counts are estimates,
-to be measured at the first synthesis.
+The block is built in ASAP7 and holds 72 SRAMs. The plan estimated 334,000
+cells (38,000 in each slice and 30,000 in the top). Synthesis of the current
+RTL gives 45,925 cells a slice and 55,534 in the top, about 423,000 in all
+(run r05). The slice holds more pipeline registers than planned, in the
+carry-save accumulators and the requant stages, and the top's egress FIFO,
+ingress packet buffers and spine registers are larger than the estimate
+allowed for.
 
 2 Throughput and sizing
 =======================
@@ -678,7 +682,10 @@ in flip-flops are kept.
 A slice holds about 12,300 um2 of SRAM and about 6,500 um2 of cells. Counting
 macros and cells together, 62% utilization gives a core of about 30,300 um2.
 The height follows from a column of three 64x256 macros (140.4 um) with rows
-above and below, about 155 um, and the width is then about 195 um.
+above and below, about 155 um, and the width is then about 195 um. The first
+synthesis gave about 6,300 um2 of cells, and the scan swap and the timing
+repair about 1,900 um2 more, so the slice is built 214.272 x 155.52 um
+(33,324 um2) and placed at 62.4% (run r05).
 
 The table below gives the placement of the macros, which follows the data
 flow from the dispatch pins through the MAC array to the merge.
@@ -704,11 +711,12 @@ Wider gaps hold cells. The slice routes up to M6.
 9.2 Top
 -------
 
-The top is about 800 um wide and 380 um tall. Four slice columns of 195 um
+The top is about 800 um wide and 380 um tall in the plan. Four slice columns
 with a few microns between them set the width. Two rows of 155 um around a
-spine of about 60 um, with a few microns at the north and south edges, set the
-height. The spine is sized by wiring rather than cells. The top's cells take
-about 5,100 um2 (30,000 at the slice's average cell area), while about 700
+spine of about 50 um, with a few microns at the north and south edges, set the
+height. With the built slice the top is 880.128 x 374.220 um (run r05). The
+spine is sized by wiring rather than cells. The top's cells took about
+5,100 um2 in the plan and take about 12,600 um2 as placed, while about 700
 wires (the readout word, the dispatch bus and the requests) run its length
 and the eight slices' pins face it. M4 and M6 give about 2,200 horizontal
 tracks across 60 um. The top routes up to M7.

@@ -110,7 +110,7 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 # ---------------------------------------------------------------------------
 
 # The peak window of the sustained workload. Bumps stand on a 50 um grid
-# centred on the placed outline (838.656 x 368.280 um, 16 x 7 bumps), VDD
+# centred on the placed outline (880.128 x 374.220 um, 17 x 7 bumps), VDD
 # where column plus row is even and VSS where it is odd. Each feeds three
 # points 6 um apart on its own net's M9 strap, 3.2 um west (VDD) or east
 # (VSS) of its centre. The top's grid script writes the same list for the
@@ -120,90 +120,96 @@ workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 sources.VDD = [
-  ["M9", 41.128, 28.140], ["M9", 41.128, 34.140], ["M9", 41.128, 40.140], ["M9", 41.128, 128.140],
-  ["M9", 41.128, 134.140], ["M9", 41.128, 140.140], ["M9", 41.128, 228.140], ["M9", 41.128, 234.140],
-  ["M9", 41.128, 240.140], ["M9", 41.128, 328.140], ["M9", 41.128, 334.140], ["M9", 41.128, 340.140],
-  ["M9", 91.128, 78.140], ["M9", 91.128, 84.140], ["M9", 91.128, 90.140], ["M9", 91.128, 178.140],
-  ["M9", 91.128, 184.140], ["M9", 91.128, 190.140], ["M9", 91.128, 278.140], ["M9", 91.128, 284.140],
-  ["M9", 91.128, 290.140], ["M9", 141.128, 28.140], ["M9", 141.128, 34.140], ["M9", 141.128, 40.140],
-  ["M9", 141.128, 128.140], ["M9", 141.128, 134.140], ["M9", 141.128, 140.140], ["M9", 141.128, 228.140],
-  ["M9", 141.128, 234.140], ["M9", 141.128, 240.140], ["M9", 141.128, 328.140], ["M9", 141.128, 334.140],
-  ["M9", 141.128, 340.140], ["M9", 191.128, 78.140], ["M9", 191.128, 84.140], ["M9", 191.128, 90.140],
-  ["M9", 191.128, 178.140], ["M9", 191.128, 184.140], ["M9", 191.128, 190.140], ["M9", 191.128, 278.140],
-  ["M9", 191.128, 284.140], ["M9", 191.128, 290.140], ["M9", 241.128, 28.140], ["M9", 241.128, 34.140],
-  ["M9", 241.128, 40.140], ["M9", 241.128, 128.140], ["M9", 241.128, 134.140], ["M9", 241.128, 140.140],
-  ["M9", 241.128, 228.140], ["M9", 241.128, 234.140], ["M9", 241.128, 240.140], ["M9", 241.128, 328.140],
-  ["M9", 241.128, 334.140], ["M9", 241.128, 340.140], ["M9", 291.128, 78.140], ["M9", 291.128, 84.140],
-  ["M9", 291.128, 90.140], ["M9", 291.128, 178.140], ["M9", 291.128, 184.140], ["M9", 291.128, 190.140],
-  ["M9", 291.128, 278.140], ["M9", 291.128, 284.140], ["M9", 291.128, 290.140], ["M9", 341.128, 28.140],
-  ["M9", 341.128, 34.140], ["M9", 341.128, 40.140], ["M9", 341.128, 128.140], ["M9", 341.128, 134.140],
-  ["M9", 341.128, 140.140], ["M9", 341.128, 228.140], ["M9", 341.128, 234.140], ["M9", 341.128, 240.140],
-  ["M9", 341.128, 328.140], ["M9", 341.128, 334.140], ["M9", 341.128, 340.140], ["M9", 391.128, 78.140],
-  ["M9", 391.128, 84.140], ["M9", 391.128, 90.140], ["M9", 391.128, 178.140], ["M9", 391.128, 184.140],
-  ["M9", 391.128, 190.140], ["M9", 391.128, 278.140], ["M9", 391.128, 284.140], ["M9", 391.128, 290.140],
-  ["M9", 441.128, 28.140], ["M9", 441.128, 34.140], ["M9", 441.128, 40.140], ["M9", 441.128, 128.140],
-  ["M9", 441.128, 134.140], ["M9", 441.128, 140.140], ["M9", 441.128, 228.140], ["M9", 441.128, 234.140],
-  ["M9", 441.128, 240.140], ["M9", 441.128, 328.140], ["M9", 441.128, 334.140], ["M9", 441.128, 340.140],
-  ["M9", 491.128, 78.140], ["M9", 491.128, 84.140], ["M9", 491.128, 90.140], ["M9", 491.128, 178.140],
-  ["M9", 491.128, 184.140], ["M9", 491.128, 190.140], ["M9", 491.128, 278.140], ["M9", 491.128, 284.140],
-  ["M9", 491.128, 290.140], ["M9", 541.128, 28.140], ["M9", 541.128, 34.140], ["M9", 541.128, 40.140],
-  ["M9", 541.128, 128.140], ["M9", 541.128, 134.140], ["M9", 541.128, 140.140], ["M9", 541.128, 228.140],
-  ["M9", 541.128, 234.140], ["M9", 541.128, 240.140], ["M9", 541.128, 328.140], ["M9", 541.128, 334.140],
-  ["M9", 541.128, 340.140], ["M9", 591.128, 78.140], ["M9", 591.128, 84.140], ["M9", 591.128, 90.140],
-  ["M9", 591.128, 178.140], ["M9", 591.128, 184.140], ["M9", 591.128, 190.140], ["M9", 591.128, 278.140],
-  ["M9", 591.128, 284.140], ["M9", 591.128, 290.140], ["M9", 641.128, 28.140], ["M9", 641.128, 34.140],
-  ["M9", 641.128, 40.140], ["M9", 641.128, 128.140], ["M9", 641.128, 134.140], ["M9", 641.128, 140.140],
-  ["M9", 641.128, 228.140], ["M9", 641.128, 234.140], ["M9", 641.128, 240.140], ["M9", 641.128, 328.140],
-  ["M9", 641.128, 334.140], ["M9", 641.128, 340.140], ["M9", 691.128, 78.140], ["M9", 691.128, 84.140],
-  ["M9", 691.128, 90.140], ["M9", 691.128, 178.140], ["M9", 691.128, 184.140], ["M9", 691.128, 190.140],
-  ["M9", 691.128, 278.140], ["M9", 691.128, 284.140], ["M9", 691.128, 290.140], ["M9", 741.128, 28.140],
-  ["M9", 741.128, 34.140], ["M9", 741.128, 40.140], ["M9", 741.128, 128.140], ["M9", 741.128, 134.140],
-  ["M9", 741.128, 140.140], ["M9", 741.128, 228.140], ["M9", 741.128, 234.140], ["M9", 741.128, 240.140],
-  ["M9", 741.128, 328.140], ["M9", 741.128, 334.140], ["M9", 741.128, 340.140], ["M9", 791.128, 78.140],
-  ["M9", 791.128, 84.140], ["M9", 791.128, 90.140], ["M9", 791.128, 178.140], ["M9", 791.128, 184.140],
-  ["M9", 791.128, 190.140], ["M9", 791.128, 278.140], ["M9", 791.128, 284.140], ["M9", 791.128, 290.140],
+  ["M9", 36.864, 31.110], ["M9", 36.864, 37.110], ["M9", 36.864, 43.110], ["M9", 36.864, 131.110],
+  ["M9", 36.864, 137.110], ["M9", 36.864, 143.110], ["M9", 36.864, 231.110], ["M9", 36.864, 237.110],
+  ["M9", 36.864, 243.110], ["M9", 36.864, 331.110], ["M9", 36.864, 337.110], ["M9", 36.864, 343.110],
+  ["M9", 86.864, 81.110], ["M9", 86.864, 87.110], ["M9", 86.864, 93.110], ["M9", 86.864, 181.110],
+  ["M9", 86.864, 187.110], ["M9", 86.864, 193.110], ["M9", 86.864, 281.110], ["M9", 86.864, 287.110],
+  ["M9", 86.864, 293.110], ["M9", 136.864, 31.110], ["M9", 136.864, 37.110], ["M9", 136.864, 43.110],
+  ["M9", 136.864, 131.110], ["M9", 136.864, 137.110], ["M9", 136.864, 143.110], ["M9", 136.864, 231.110],
+  ["M9", 136.864, 237.110], ["M9", 136.864, 243.110], ["M9", 136.864, 331.110], ["M9", 136.864, 337.110],
+  ["M9", 136.864, 343.110], ["M9", 186.864, 81.110], ["M9", 186.864, 87.110], ["M9", 186.864, 93.110],
+  ["M9", 186.864, 181.110], ["M9", 186.864, 187.110], ["M9", 186.864, 193.110], ["M9", 186.864, 281.110],
+  ["M9", 186.864, 287.110], ["M9", 186.864, 293.110], ["M9", 236.864, 31.110], ["M9", 236.864, 37.110],
+  ["M9", 236.864, 43.110], ["M9", 236.864, 131.110], ["M9", 236.864, 137.110], ["M9", 236.864, 143.110],
+  ["M9", 236.864, 231.110], ["M9", 236.864, 237.110], ["M9", 236.864, 243.110], ["M9", 236.864, 331.110],
+  ["M9", 236.864, 337.110], ["M9", 236.864, 343.110], ["M9", 286.864, 81.110], ["M9", 286.864, 87.110],
+  ["M9", 286.864, 93.110], ["M9", 286.864, 181.110], ["M9", 286.864, 187.110], ["M9", 286.864, 193.110],
+  ["M9", 286.864, 281.110], ["M9", 286.864, 287.110], ["M9", 286.864, 293.110], ["M9", 336.864, 31.110],
+  ["M9", 336.864, 37.110], ["M9", 336.864, 43.110], ["M9", 336.864, 131.110], ["M9", 336.864, 137.110],
+  ["M9", 336.864, 143.110], ["M9", 336.864, 231.110], ["M9", 336.864, 237.110], ["M9", 336.864, 243.110],
+  ["M9", 336.864, 331.110], ["M9", 336.864, 337.110], ["M9", 336.864, 343.110], ["M9", 386.864, 81.110],
+  ["M9", 386.864, 87.110], ["M9", 386.864, 93.110], ["M9", 386.864, 181.110], ["M9", 386.864, 187.110],
+  ["M9", 386.864, 193.110], ["M9", 386.864, 281.110], ["M9", 386.864, 287.110], ["M9", 386.864, 293.110],
+  ["M9", 436.864, 31.110], ["M9", 436.864, 37.110], ["M9", 436.864, 43.110], ["M9", 436.864, 131.110],
+  ["M9", 436.864, 137.110], ["M9", 436.864, 143.110], ["M9", 436.864, 231.110], ["M9", 436.864, 237.110],
+  ["M9", 436.864, 243.110], ["M9", 436.864, 331.110], ["M9", 436.864, 337.110], ["M9", 436.864, 343.110],
+  ["M9", 486.864, 81.110], ["M9", 486.864, 87.110], ["M9", 486.864, 93.110], ["M9", 486.864, 181.110],
+  ["M9", 486.864, 187.110], ["M9", 486.864, 193.110], ["M9", 486.864, 281.110], ["M9", 486.864, 287.110],
+  ["M9", 486.864, 293.110], ["M9", 536.864, 31.110], ["M9", 536.864, 37.110], ["M9", 536.864, 43.110],
+  ["M9", 536.864, 131.110], ["M9", 536.864, 137.110], ["M9", 536.864, 143.110], ["M9", 536.864, 231.110],
+  ["M9", 536.864, 237.110], ["M9", 536.864, 243.110], ["M9", 536.864, 331.110], ["M9", 536.864, 337.110],
+  ["M9", 536.864, 343.110], ["M9", 586.864, 81.110], ["M9", 586.864, 87.110], ["M9", 586.864, 93.110],
+  ["M9", 586.864, 181.110], ["M9", 586.864, 187.110], ["M9", 586.864, 193.110], ["M9", 586.864, 281.110],
+  ["M9", 586.864, 287.110], ["M9", 586.864, 293.110], ["M9", 636.864, 31.110], ["M9", 636.864, 37.110],
+  ["M9", 636.864, 43.110], ["M9", 636.864, 131.110], ["M9", 636.864, 137.110], ["M9", 636.864, 143.110],
+  ["M9", 636.864, 231.110], ["M9", 636.864, 237.110], ["M9", 636.864, 243.110], ["M9", 636.864, 331.110],
+  ["M9", 636.864, 337.110], ["M9", 636.864, 343.110], ["M9", 686.864, 81.110], ["M9", 686.864, 87.110],
+  ["M9", 686.864, 93.110], ["M9", 686.864, 181.110], ["M9", 686.864, 187.110], ["M9", 686.864, 193.110],
+  ["M9", 686.864, 281.110], ["M9", 686.864, 287.110], ["M9", 686.864, 293.110], ["M9", 736.864, 31.110],
+  ["M9", 736.864, 37.110], ["M9", 736.864, 43.110], ["M9", 736.864, 131.110], ["M9", 736.864, 137.110],
+  ["M9", 736.864, 143.110], ["M9", 736.864, 231.110], ["M9", 736.864, 237.110], ["M9", 736.864, 243.110],
+  ["M9", 736.864, 331.110], ["M9", 736.864, 337.110], ["M9", 736.864, 343.110], ["M9", 786.864, 81.110],
+  ["M9", 786.864, 87.110], ["M9", 786.864, 93.110], ["M9", 786.864, 181.110], ["M9", 786.864, 187.110],
+  ["M9", 786.864, 193.110], ["M9", 786.864, 281.110], ["M9", 786.864, 287.110], ["M9", 786.864, 293.110],
+  ["M9", 836.864, 31.110], ["M9", 836.864, 37.110], ["M9", 836.864, 43.110], ["M9", 836.864, 131.110],
+  ["M9", 836.864, 137.110], ["M9", 836.864, 143.110], ["M9", 836.864, 231.110], ["M9", 836.864, 237.110],
+  ["M9", 836.864, 243.110], ["M9", 836.864, 331.110], ["M9", 836.864, 337.110], ["M9", 836.864, 343.110]
 ]
 sources.VSS = [
-  ["M9", 47.528, 78.140], ["M9", 47.528, 84.140], ["M9", 47.528, 90.140], ["M9", 47.528, 178.140],
-  ["M9", 47.528, 184.140], ["M9", 47.528, 190.140], ["M9", 47.528, 278.140], ["M9", 47.528, 284.140],
-  ["M9", 47.528, 290.140], ["M9", 97.528, 28.140], ["M9", 97.528, 34.140], ["M9", 97.528, 40.140],
-  ["M9", 97.528, 128.140], ["M9", 97.528, 134.140], ["M9", 97.528, 140.140], ["M9", 97.528, 228.140],
-  ["M9", 97.528, 234.140], ["M9", 97.528, 240.140], ["M9", 97.528, 328.140], ["M9", 97.528, 334.140],
-  ["M9", 97.528, 340.140], ["M9", 147.528, 78.140], ["M9", 147.528, 84.140], ["M9", 147.528, 90.140],
-  ["M9", 147.528, 178.140], ["M9", 147.528, 184.140], ["M9", 147.528, 190.140], ["M9", 147.528, 278.140],
-  ["M9", 147.528, 284.140], ["M9", 147.528, 290.140], ["M9", 197.528, 28.140], ["M9", 197.528, 34.140],
-  ["M9", 197.528, 40.140], ["M9", 197.528, 128.140], ["M9", 197.528, 134.140], ["M9", 197.528, 140.140],
-  ["M9", 197.528, 228.140], ["M9", 197.528, 234.140], ["M9", 197.528, 240.140], ["M9", 197.528, 328.140],
-  ["M9", 197.528, 334.140], ["M9", 197.528, 340.140], ["M9", 247.528, 78.140], ["M9", 247.528, 84.140],
-  ["M9", 247.528, 90.140], ["M9", 247.528, 178.140], ["M9", 247.528, 184.140], ["M9", 247.528, 190.140],
-  ["M9", 247.528, 278.140], ["M9", 247.528, 284.140], ["M9", 247.528, 290.140], ["M9", 297.528, 28.140],
-  ["M9", 297.528, 34.140], ["M9", 297.528, 40.140], ["M9", 297.528, 128.140], ["M9", 297.528, 134.140],
-  ["M9", 297.528, 140.140], ["M9", 297.528, 228.140], ["M9", 297.528, 234.140], ["M9", 297.528, 240.140],
-  ["M9", 297.528, 328.140], ["M9", 297.528, 334.140], ["M9", 297.528, 340.140], ["M9", 347.528, 78.140],
-  ["M9", 347.528, 84.140], ["M9", 347.528, 90.140], ["M9", 347.528, 178.140], ["M9", 347.528, 184.140],
-  ["M9", 347.528, 190.140], ["M9", 347.528, 278.140], ["M9", 347.528, 284.140], ["M9", 347.528, 290.140],
-  ["M9", 397.528, 28.140], ["M9", 397.528, 34.140], ["M9", 397.528, 40.140], ["M9", 397.528, 128.140],
-  ["M9", 397.528, 134.140], ["M9", 397.528, 140.140], ["M9", 397.528, 228.140], ["M9", 397.528, 234.140],
-  ["M9", 397.528, 240.140], ["M9", 397.528, 328.140], ["M9", 397.528, 334.140], ["M9", 397.528, 340.140],
-  ["M9", 447.528, 78.140], ["M9", 447.528, 84.140], ["M9", 447.528, 90.140], ["M9", 447.528, 178.140],
-  ["M9", 447.528, 184.140], ["M9", 447.528, 190.140], ["M9", 447.528, 278.140], ["M9", 447.528, 284.140],
-  ["M9", 447.528, 290.140], ["M9", 497.528, 28.140], ["M9", 497.528, 34.140], ["M9", 497.528, 40.140],
-  ["M9", 497.528, 128.140], ["M9", 497.528, 134.140], ["M9", 497.528, 140.140], ["M9", 497.528, 228.140],
-  ["M9", 497.528, 234.140], ["M9", 497.528, 240.140], ["M9", 497.528, 328.140], ["M9", 497.528, 334.140],
-  ["M9", 497.528, 340.140], ["M9", 547.528, 78.140], ["M9", 547.528, 84.140], ["M9", 547.528, 90.140],
-  ["M9", 547.528, 178.140], ["M9", 547.528, 184.140], ["M9", 547.528, 190.140], ["M9", 547.528, 278.140],
-  ["M9", 547.528, 284.140], ["M9", 547.528, 290.140], ["M9", 597.528, 28.140], ["M9", 597.528, 34.140],
-  ["M9", 597.528, 40.140], ["M9", 597.528, 128.140], ["M9", 597.528, 134.140], ["M9", 597.528, 140.140],
-  ["M9", 597.528, 228.140], ["M9", 597.528, 234.140], ["M9", 597.528, 240.140], ["M9", 597.528, 328.140],
-  ["M9", 597.528, 334.140], ["M9", 597.528, 340.140], ["M9", 647.528, 78.140], ["M9", 647.528, 84.140],
-  ["M9", 647.528, 90.140], ["M9", 647.528, 178.140], ["M9", 647.528, 184.140], ["M9", 647.528, 190.140],
-  ["M9", 647.528, 278.140], ["M9", 647.528, 284.140], ["M9", 647.528, 290.140], ["M9", 697.528, 28.140],
-  ["M9", 697.528, 34.140], ["M9", 697.528, 40.140], ["M9", 697.528, 128.140], ["M9", 697.528, 134.140],
-  ["M9", 697.528, 140.140], ["M9", 697.528, 228.140], ["M9", 697.528, 234.140], ["M9", 697.528, 240.140],
-  ["M9", 697.528, 328.140], ["M9", 697.528, 334.140], ["M9", 697.528, 340.140], ["M9", 747.528, 78.140],
-  ["M9", 747.528, 84.140], ["M9", 747.528, 90.140], ["M9", 747.528, 178.140], ["M9", 747.528, 184.140],
-  ["M9", 747.528, 190.140], ["M9", 747.528, 278.140], ["M9", 747.528, 284.140], ["M9", 747.528, 290.140],
-  ["M9", 797.528, 28.140], ["M9", 797.528, 34.140], ["M9", 797.528, 40.140], ["M9", 797.528, 128.140],
-  ["M9", 797.528, 134.140], ["M9", 797.528, 140.140], ["M9", 797.528, 228.140], ["M9", 797.528, 234.140],
-  ["M9", 797.528, 240.140], ["M9", 797.528, 328.140], ["M9", 797.528, 334.140], ["M9", 797.528, 340.140],
+  ["M9", 43.264, 81.110], ["M9", 43.264, 87.110], ["M9", 43.264, 93.110], ["M9", 43.264, 181.110],
+  ["M9", 43.264, 187.110], ["M9", 43.264, 193.110], ["M9", 43.264, 281.110], ["M9", 43.264, 287.110],
+  ["M9", 43.264, 293.110], ["M9", 93.264, 31.110], ["M9", 93.264, 37.110], ["M9", 93.264, 43.110],
+  ["M9", 93.264, 131.110], ["M9", 93.264, 137.110], ["M9", 93.264, 143.110], ["M9", 93.264, 231.110],
+  ["M9", 93.264, 237.110], ["M9", 93.264, 243.110], ["M9", 93.264, 331.110], ["M9", 93.264, 337.110],
+  ["M9", 93.264, 343.110], ["M9", 143.264, 81.110], ["M9", 143.264, 87.110], ["M9", 143.264, 93.110],
+  ["M9", 143.264, 181.110], ["M9", 143.264, 187.110], ["M9", 143.264, 193.110], ["M9", 143.264, 281.110],
+  ["M9", 143.264, 287.110], ["M9", 143.264, 293.110], ["M9", 193.264, 31.110], ["M9", 193.264, 37.110],
+  ["M9", 193.264, 43.110], ["M9", 193.264, 131.110], ["M9", 193.264, 137.110], ["M9", 193.264, 143.110],
+  ["M9", 193.264, 231.110], ["M9", 193.264, 237.110], ["M9", 193.264, 243.110], ["M9", 193.264, 331.110],
+  ["M9", 193.264, 337.110], ["M9", 193.264, 343.110], ["M9", 243.264, 81.110], ["M9", 243.264, 87.110],
+  ["M9", 243.264, 93.110], ["M9", 243.264, 181.110], ["M9", 243.264, 187.110], ["M9", 243.264, 193.110],
+  ["M9", 243.264, 281.110], ["M9", 243.264, 287.110], ["M9", 243.264, 293.110], ["M9", 293.264, 31.110],
+  ["M9", 293.264, 37.110], ["M9", 293.264, 43.110], ["M9", 293.264, 131.110], ["M9", 293.264, 137.110],
+  ["M9", 293.264, 143.110], ["M9", 293.264, 231.110], ["M9", 293.264, 237.110], ["M9", 293.264, 243.110],
+  ["M9", 293.264, 331.110], ["M9", 293.264, 337.110], ["M9", 293.264, 343.110], ["M9", 343.264, 81.110],
+  ["M9", 343.264, 87.110], ["M9", 343.264, 93.110], ["M9", 343.264, 181.110], ["M9", 343.264, 187.110],
+  ["M9", 343.264, 193.110], ["M9", 343.264, 281.110], ["M9", 343.264, 287.110], ["M9", 343.264, 293.110],
+  ["M9", 393.264, 31.110], ["M9", 393.264, 37.110], ["M9", 393.264, 43.110], ["M9", 393.264, 131.110],
+  ["M9", 393.264, 137.110], ["M9", 393.264, 143.110], ["M9", 393.264, 231.110], ["M9", 393.264, 237.110],
+  ["M9", 393.264, 243.110], ["M9", 393.264, 331.110], ["M9", 393.264, 337.110], ["M9", 393.264, 343.110],
+  ["M9", 443.264, 81.110], ["M9", 443.264, 87.110], ["M9", 443.264, 93.110], ["M9", 443.264, 181.110],
+  ["M9", 443.264, 187.110], ["M9", 443.264, 193.110], ["M9", 443.264, 281.110], ["M9", 443.264, 287.110],
+  ["M9", 443.264, 293.110], ["M9", 493.264, 31.110], ["M9", 493.264, 37.110], ["M9", 493.264, 43.110],
+  ["M9", 493.264, 131.110], ["M9", 493.264, 137.110], ["M9", 493.264, 143.110], ["M9", 493.264, 231.110],
+  ["M9", 493.264, 237.110], ["M9", 493.264, 243.110], ["M9", 493.264, 331.110], ["M9", 493.264, 337.110],
+  ["M9", 493.264, 343.110], ["M9", 543.264, 81.110], ["M9", 543.264, 87.110], ["M9", 543.264, 93.110],
+  ["M9", 543.264, 181.110], ["M9", 543.264, 187.110], ["M9", 543.264, 193.110], ["M9", 543.264, 281.110],
+  ["M9", 543.264, 287.110], ["M9", 543.264, 293.110], ["M9", 593.264, 31.110], ["M9", 593.264, 37.110],
+  ["M9", 593.264, 43.110], ["M9", 593.264, 131.110], ["M9", 593.264, 137.110], ["M9", 593.264, 143.110],
+  ["M9", 593.264, 231.110], ["M9", 593.264, 237.110], ["M9", 593.264, 243.110], ["M9", 593.264, 331.110],
+  ["M9", 593.264, 337.110], ["M9", 593.264, 343.110], ["M9", 643.264, 81.110], ["M9", 643.264, 87.110],
+  ["M9", 643.264, 93.110], ["M9", 643.264, 181.110], ["M9", 643.264, 187.110], ["M9", 643.264, 193.110],
+  ["M9", 643.264, 281.110], ["M9", 643.264, 287.110], ["M9", 643.264, 293.110], ["M9", 693.264, 31.110],
+  ["M9", 693.264, 37.110], ["M9", 693.264, 43.110], ["M9", 693.264, 131.110], ["M9", 693.264, 137.110],
+  ["M9", 693.264, 143.110], ["M9", 693.264, 231.110], ["M9", 693.264, 237.110], ["M9", 693.264, 243.110],
+  ["M9", 693.264, 331.110], ["M9", 693.264, 337.110], ["M9", 693.264, 343.110], ["M9", 743.264, 81.110],
+  ["M9", 743.264, 87.110], ["M9", 743.264, 93.110], ["M9", 743.264, 181.110], ["M9", 743.264, 187.110],
+  ["M9", 743.264, 193.110], ["M9", 743.264, 281.110], ["M9", 743.264, 287.110], ["M9", 743.264, 293.110],
+  ["M9", 793.264, 31.110], ["M9", 793.264, 37.110], ["M9", 793.264, 43.110], ["M9", 793.264, 131.110],
+  ["M9", 793.264, 137.110], ["M9", 793.264, 143.110], ["M9", 793.264, 231.110], ["M9", 793.264, 237.110],
+  ["M9", 793.264, 243.110], ["M9", 793.264, 331.110], ["M9", 793.264, 337.110], ["M9", 793.264, 343.110],
+  ["M9", 843.264, 81.110], ["M9", 843.264, 87.110], ["M9", 843.264, 93.110], ["M9", 843.264, 181.110],
+  ["M9", 843.264, 187.110], ["M9", 843.264, 193.110], ["M9", 843.264, 281.110], ["M9", 843.264, 287.110],
+  ["M9", 843.264, 293.110]
 ]

@@ -29,6 +29,7 @@ r03   a8f2c00       jacana_pfn  placement   -493.1     -62.1        --      --  
 r04   7b5e6ff       jacana_pfn  placement   -132.7     -8.5         --      --        --     --
 r05   aaf8afa       pfn_slice   placement   -21.1      -0.7         --      --        --     20,784
 r05   aaf8afa       jacana_pfn  placement   -64.0      -0.6         --      --        --     12,642
+r06   7e4fb7a       jacana_pfn  placement   -34.2      -0.4         --      --        --     --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 Areas are the placed cell area with the SRAMs at the slice, and without the
@@ -59,4 +60,4 @@ b06   f7a215d     +test=workload       rotation with room, 16 beats    2550
 * r02_first_placement.rst: first placement of both levels and its worst paths.
 * b01_throughput.rst: the workload's throughput miss and the piece threshold.
 * r05_timing_rounds.rst: the RTL and layout changes that brought both levels
-  near the placed aim.
+  near the placed aim, and the estimate change of r06.

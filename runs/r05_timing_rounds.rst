@@ -49,3 +49,31 @@ Open. The scan ports sit on the south edge, so the wire to a north slice
 crosses the south row of slices, where no buffer can be placed. Pin
 placement in the channels between slices, routing those nets on M7 above the
 slices, or one pipeline flop per chain in the spine are the candidates.
+
+r06 (commit 7e4fb7a). The slice abstract blocks M1 to M6, so every long
+vertical wire of the top crosses a slice row on M7, and the placement-stage
+estimate had timed those wires with the average of the lower layers. A
+global route of the r05 placement took ``scan_in[8]`` over the slice on M7,
+and that path came out at +2.2 ps against -64 ps in the estimate. The top's
+placement estimate now gives vertical wires the resistance of M7 and keeps
+the default capacitance (above that of M7), so short vertical hops in the
+spine are not estimated lighter than they are. The top then placed at
+-34.2 ps (TNS -0.4 ns), inside the aim. The same global route gave -45 ps
+(TNS -2.0 ns) on the r05 placement, led by the spine maximum, the egress
+ready register and ``cv_tdata``, so those paths need margin before routing.
+Using the new estimate in timing-driven global placement as well moved the
+``cv_tready`` registers and made that path -100.8 ps, so it is used only
+from repair on.
+
+The worst paths left at the top in r06 are given below.
+
+===========================================================  =========  ======
+Path                                                         Slack ps   Depth
+===========================================================  =========  ======
+``u_spine_2`` west word to byte maximum                      -34.2      11
+``u_spine_3`` west word to byte maximum                      -25.9      11
+``cv_tready`` to the egress ready register                   -24.1      2
+egress read pointer to output slot data                      -20.1      12
+``scan_in[8]`` to ``u_slice_2``                              -17.5      2
+===========================================================  =========  ======
+

@@ -53,7 +53,30 @@ b05   a8f2c00     +test=workload       threshold written as 8          2716
 b06   f7a215d     +test=workload       rotation with room, 16 beats    2550
 ====  ==========  ===================  ==============================  ==================
 
-3 Records
+3 Mutant runs
+=============
+
+The table gives the sign-off command's mutant check at each level (bars: 85%
+of 30 mutants over all modules, 70% of 20 in control logic).
+
+====  ==========  ==========  ==============  ============  ====================================
+Run   Commit      Level       All             Control       Change since the previous run
+====  ==========  ==========  ==============  ============  ====================================
+m01   a8f2c00     jacana_pfn  80% (24 of 30)  80%           first draw
+m02   a8f2c00     pfn_slice   pass            pass          first draw
+m03   aaf8afa     pfn_slice   83% (25 of 30)  90%           slice re-pipelined, new draw
+m04   46c6501     jacana_pfn  90% (27 of 30)  90%           requant sweep, pair maximum, counter
+m05   46c6501     pfn_slice   83% (25 of 30)  90%           as m04
+====  ==========  ==========  ==============  ============  ====================================
+
+The survivors that no port-level test can see are the BIST multiplexers of
+the SRAM wrappers (a chip enable or an address bit that changes only the
+order or the idle cycles of March C-), a clock gate's test enable (held at 0
+in every functional run), and, at ``COLUMNS`` = 32, the MAC array's
+sub-cycle flag. The slice's point-buffer busy term is hidden at the top's
+ports because the configuration barrier also waits for every credit.
+
+4 Records
 =========
 
 * r01_first_synthesis.rst: cell count by unit at the first synthesis.

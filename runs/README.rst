@@ -67,6 +67,7 @@ m02   a8f2c00     pfn_slice   pass            pass          first draw
 m03   aaf8afa     pfn_slice   83% (25 of 30)  90%           slice re-pipelined, new draw
 m04   46c6501     jacana_pfn  90% (27 of 30)  90%           requant sweep, pair maximum, counter
 m05   46c6501     pfn_slice   83% (25 of 30)  90%           as m04
+m06   c795173     pfn_slice   87% (26 of 30)  90%           configuration words before chunks
 ====  ==========  ==========  ==============  ============  ====================================
 
 The survivors that no port-level test can see are the BIST multiplexers of

@@ -85,3 +85,5 @@ ports because the configuration barrier also waits for every credit.
 * b01_throughput.rst: the workload's throughput miss and the piece threshold.
 * r05_timing_rounds.rst: the RTL and layout changes that brought both levels
   near the placed aim, and the estimate change of r06.
+* c01_own_checks.rst: the project's own checks and bench additions, each
+  seen to fail on a bad input.

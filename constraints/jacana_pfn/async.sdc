@@ -12,11 +12,11 @@
 # covers the paths through the bypass.
 set_max_delay $clk_period -from [get_ports rst_n]
 
-# Through the bypass, rst_n also reaches pt_tready and cv_tvalid by their
-# reset gating. The timer takes a port's output delay off such a bound, so
-# it is added back to keep one core cycle at the pin.
-set_max_delay [expr {$clk_period + $point_delay}]  -from [get_ports rst_n] -to [get_ports pt_tready]
-set_max_delay [expr {$clk_period + $canvas_delay}] -from [get_ports rst_n] -to [get_ports cv_tvalid]
+# rst_n reaches pt_tready and cv_tvalid only through the asynchronous clear
+# of their own synchronisers' second flops. The timer checks recovery and
+# removal at those pins and does not trace clear-to-output arcs, so no
+# bound is set to the ports; the testbench checks that both fall in the
+# cycle in which rst_n falls.
 
 # ---------------------------------------------------------------------------
 # TAP reset

@@ -40,7 +40,10 @@ The top's die is 838.656 x 368.280 um in r03.
 2 Bench runs
 ============
 
-The table gives the sustained workload's throughput figure.
+The table gives the sustained workload's throughput figure. Run b07 is the
+sign-off command's bench check in CI, which also read
+``merge_latency_cycles`` 3 from the merge run and the peak window from 3,512
+to 5,475 ns.
 
 ====  ==========  ===================  ==============================  ==================
 Run   Commit      Run                  Change                          cycles_per_kpoint
@@ -51,6 +54,7 @@ b03   a8f2c00     +test=workload       threshold written as 32         2690
 b04   a8f2c00     +test=workload       threshold written as 16         2688
 b05   a8f2c00     +test=workload       threshold written as 8          2716
 b06   f7a215d     +test=workload       rotation with room, 16 beats    2550
+b07   e419b7b     all twelve runs      none                            2550
 ====  ==========  ===================  ==============================  ==================
 
 3 Mutant runs

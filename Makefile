@@ -23,8 +23,10 @@ SDC_TOP    := $(sort $(wildcard constraints/jacana_pfn/*.sdc))
 SLICE      := build/pfn_slice
 TOP        := build/jacana_pfn
 
-SLICE_FLOW := flow/pfn_slice/settings.tcl flow/common/platform.tcl constraints/pfn_slice/flow.sdc $(SDC_SLICE)
-TOP_FLOW   := flow/jacana_pfn/settings.tcl flow/common/platform.tcl constraints/jacana_pfn/flow.sdc $(SDC_TOP) \
+LATE_FLOW  := flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/report_paths.tcl \
+              tools/hooks/clock_tree.tcl tools/hooks/routed_repair.tcl tools/hooks/write_gds.tcl
+SLICE_FLOW := flow/pfn_slice/settings.tcl flow/common/platform.tcl flow/common/libraries.tcl constraints/pfn_slice/flow.sdc $(SDC_SLICE)
+TOP_FLOW   := flow/jacana_pfn/settings.tcl flow/common/platform.tcl flow/common/libraries.tcl constraints/jacana_pfn/flow.sdc $(SDC_TOP) \
               $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib
 
 # ---------------------------------------------------------------------------
@@ -48,7 +50,7 @@ FORCE:
 # Every step runs on 8 threads, so steps run one at a time
 .NOTPARALLEL:
 
-.PHONY: place slice-synth slice-floorplan slice-place slice-views top-synth top-place \
+.PHONY: place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
         check-floorplan slack picture images equivalence ci clean tool-versions FORCE
 
 # ---------------------------------------------------------------------------
@@ -58,6 +60,7 @@ FORCE:
 slice-synth:     $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/3_2_pins.odb
 slice-place:     $(SLICE)/placed.def $(SLICE)/reports/place_func_paths.txt
+slice-route:     $(SLICE)/final.def
 slice-views:     $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib
 
 $(SLICE)/synth.v: $(call stamps,tools/synth.tcl $(RTL_SLICE) $(SDC_SLICE))
@@ -93,16 +96,26 @@ $(SLICE)/5_place.odb $(SLICE)/placed.def $(SLICE)/placed.v &: $(call stamps,flow
 $(SLICE)/reports/place_func_paths.txt: $(call stamps,flow/pfn_slice/report_func.tcl flow/common/report_paths.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
 	$(call run_stage,pfn_slice,report_func)
 
-$(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+$(SLICE)/6_cts.odb: $(call stamps,flow/pfn_slice/cts.tcl $(SLICE)/5_place.odb $(SLICE_FLOW) $(LATE_FLOW))
+	$(call run_stage,pfn_slice,cts)
+
+$(SLICE)/7_1_global_route.odb $(SLICE)/7_2_route.odb &: $(call stamps,flow/pfn_slice/route.tcl $(SLICE)/6_cts.odb $(SLICE_FLOW) $(LATE_FLOW))
+	$(call run_stage,pfn_slice,route)
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds &: \
+    $(call stamps,flow/pfn_slice/finish.tcl $(SLICE)/7_2_route.odb $(SLICE_FLOW) $(LATE_FLOW))
+	$(call run_stage,pfn_slice,finish)
+
+$(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl $(SLICE)/final.odb $(SLICE_FLOW))
 	$(call run_stage,pfn_slice,abstract)
 
-$(SLICE)/pfn_slice_ss.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+$(SLICE)/pfn_slice_ss.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_FLOW))
 	$(call timing_view,pfn_slice,SS)
 
-$(SLICE)/pfn_slice_tt.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+$(SLICE)/pfn_slice_tt.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_FLOW))
 	$(call timing_view,pfn_slice,TT)
 
-$(SLICE)/pfn_slice_ff.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
+$(SLICE)/pfn_slice_ff.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_FLOW))
 	$(call timing_view,pfn_slice,FF)
 
 # ---------------------------------------------------------------------------
@@ -111,6 +124,7 @@ $(SLICE)/pfn_slice_ff.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/placed.def $(TOP)/reports/place_func_paths.txt
+top-route: $(TOP)/final.def
 
 $(TOP)/synth.v: $(call stamps,tools/synth.tcl $(RTL_TOP) $(SDC_TOP))
 	$(call synthesize,jacana_pfn)
@@ -145,11 +159,25 @@ $(TOP)/5_place.odb $(TOP)/placed.def $(TOP)/placed.v &: $(call stamps,flow/jacan
 $(TOP)/reports/place_func_paths.txt $(TOP)/reports/place_func_interfaces.txt &: $(call stamps,flow/jacana_pfn/report_func.tcl flow/common/report_paths.tcl $(TOP)/5_place.odb $(TOP_FLOW))
 	$(call run_stage,jacana_pfn,report_func)
 
+TOP_VIEWS := $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_ff.lib
+
+$(TOP)/6_cts.odb: $(call stamps,flow/jacana_pfn/cts.tcl $(TOP)/5_place.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW))
+	$(call run_stage,jacana_pfn,cts)
+
+$(TOP)/7_1_global_route.odb $(TOP)/7_2_route.odb &: $(call stamps,flow/jacana_pfn/route.tcl $(TOP)/6_cts.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW))
+	$(call run_stage,jacana_pfn,route)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: \
+    $(call stamps,flow/jacana_pfn/finish.tcl $(TOP)/7_2_route.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW) $(SLICE)/final.gds)
+	$(call run_stage,jacana_pfn,finish)
+
 # ---------------------------------------------------------------------------
 # Both levels
 # ---------------------------------------------------------------------------
 
-place: slice-place slice-views top-place
+place: slice-place top-place
+
+route: slice-route slice-views top-route
 
 # Pictures are drawn from the placed DEF, since the viewer cannot read the
 # layout database of the flow.

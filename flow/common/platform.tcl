@@ -33,11 +33,9 @@ if {![info exists corner]} {
   set corner SS
 }
 
-foreach vt {LVT RVT SLVT} {
-  read_liberty [glob $libdir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $libdir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
+source flow/common/libraries.tcl
+foreach file [cell_libraries $libdir $corner] {
+  read_liberty $file
 }
 
 # The SRAM views are typical only and serve at every corner

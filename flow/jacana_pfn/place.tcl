@@ -15,6 +15,10 @@ set_top_wire_rc
 # Repair
 # ---------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, so the level's edge
+# timing does not depend on the logic behind the port.
+buffer_ports -inputs -outputs
+
 # Builds the buffer tree of scan_en and mends slew and load limits on the
 # long spine nets.
 estimate_parasitics -placement

@@ -50,3 +50,8 @@ proc set_top_wire_rc {} {
 # four chains use scan_in[35:32] and scan_out[35:32].
 set scan_chains      4
 set scan_first_chain 32
+
+# Slice timing views of each corner, for the stages from the clock tree on,
+# and the slice's layout for the GDS
+set block_lib_pattern build/pfn_slice/pfn_slice_%s.lib
+set block_gds         build/pfn_slice/final.gds

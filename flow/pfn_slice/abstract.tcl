@@ -5,8 +5,10 @@
 source flow/pfn_slice/settings.tcl
 source flow/common/platform.tcl
 
-read_db $build_dir/5_place.odb
+read_db $build_dir/final.odb
 
 # The slice uses every layer up to M6 over its whole area, so the abstract
-# blocks those layers outright and keeps only the pins and M6 straps open.
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+# blocks those layers over the inside. Within 2 um of the edge it keeps the
+# real shapes, since a top wire that ends on a pin needs room for its end
+# beyond the pin, which a solid blockage up to the pin would short.
+write_abstract_lef -edge_detail 2.0 $build_dir/$design.lef

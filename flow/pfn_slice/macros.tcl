@@ -61,16 +61,18 @@ if {$macro_count != [dict size $found]} {
 # Positions
 # ---------------------------------------------------------------------------
 
-# Each column stands flush with the north edge and abuts in y, so no plain
-# channel is left between its SRAMs. The y values are whole M4 tracks
+# Each column stands flush with the north edge. Its SRAMs stand 0.96 um
+# apart, since the router cannot reach a pin at the joint of two abutting
+# SRAMs without touching the other's obstruction. The y values are whole M4 tracks
 # (0.048 um), so the SRAM pins line up with the routing grid. The weight SRAM
 # sits in the middle of the north edge above the MAC array. The two point
 # SRAMs stand back to back in the middle, on the strip above the dispatch
 # pins, each pin face about 50 um from the column that it faces.
 set tall_height  46.8
+set stack_gap    0.96
 set tall_width   33.25
 set short_width  16.72
-set strip        [expr {$core_height - 3 * $tall_height}]
+set strip        [expr {$core_height - 3 * $tall_height - 2 * $stack_gap}]
 set site         0.054
 set middle       [expr {$site * round($core_width / 2 / $site)}]
 
@@ -85,7 +87,8 @@ foreach {role master_name pattern column orient} $roles {
     right  { set x $middle }
   }
   if {[dict exists $rows $role]} {
-    set y [expr {$core_height - ([dict get $rows $role] + 1) * $tall_height}]
+    set row [dict get $rows $role]
+    set y [expr {$core_height - ($row + 1) * $tall_height - $row * $stack_gap}]
   } elseif {$role eq "weight"} {
     set y [expr {$core_height - $tall_height}]
   } else {

@@ -78,13 +78,18 @@ proc free_track {x} {
   error "pins: no free M5 track near $x um"
 }
 
+# A pin's shape is 0.084 um long and lies wholly inside the edge, as
+# place_pins leaves the others. Centred on the edge it would stick out, and
+# the top's wires would pass it closer than the spacing rule allows.
+set pin_centre 0.042
+
 set readout_low_span  [list 1.0 [expr {$middle - 26.0}]]
 set readout_high_span [list [expr {$middle + 20.0}] [expr {$core_width - 1.0}]]
 foreach {first span} [list 0 $readout_low_span 256 $readout_high_span] {
   set step [expr {([lindex $span 1] - [lindex $span 0]) / 256.0}]
   for {set bit 0} {$bit < 256} {incr bit} {
     set x [free_track [expr {[lindex $span 0] + ($bit + 0.5) * $step}]]
-    place_pin -pin_name "rd_data\[[expr {$first + $bit}]\]" -layer M5 -location [list $x 0.0]
+    place_pin -pin_name "rd_data\[[expr {$first + $bit}]\]" -layer M5 -location [list $x $pin_centre]
   }
 }
 

@@ -14,6 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ---------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, so the level's edge
+# timing does not depend on the logic behind the port.
+buffer_ports -inputs -outputs
+
 # Builds the buffer tree of scan_en (one load on every scan flop) and mends
 # the long scan wires between bands along with slew and load limits.
 estimate_parasitics -placement

@@ -7,6 +7,7 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/sim.mk
 -include signoff/signoff.mk
 
 # ---------------------------------------------------------------------------

@@ -46,7 +46,7 @@ timing_view = mkdir -p build/$(1)/logs && \
 
 # $(call equivalence,LEVEL,RTL,REFERENCE OPTIONS,CLOCKS,JOB LINES)
 #
-# The last netlist of the flow against the RTL, with scan_en held at 0 and
+# The routed netlist against the RTL, with scan_en held at 0 and
 # scan_out taken off both sides, since the chains exist only in the layout.
 # eqcheck refuses a path through a link and inputs in its working folder,
 # so it runs in the real folder with its inputs one folder below. An x that
@@ -59,7 +59,7 @@ define equivalence
 	  > build/$(1)/logs/equivalence_ref.log 2>&1 || $(call log_tail,build/$(1)/logs/equivalence_ref.log)
 	! grep -q '^stop' build/$(1)/equivalence/in/ref.findings
 	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' \
-	  build/$(1)/placed.v > build/$(1)/equivalence/in/net.v
+	  build/$(1)/final.v > build/$(1)/equivalence/in/net.v
 	! grep -q '^ *output.*scan_out' build/$(1)/equivalence/in/net.v
 	cp -r build/$(1)/synth_stages build/$(1)/equivalence/in/stages
 	{ echo "input_paths:"; \

@@ -21,6 +21,21 @@ module fakeram7_64x256 (
   string      fault_path;
   string      own_path;
 
+  // A flattened netlist names the macro with an escaped identifier such as
+  // \u_point_buffer/u_point0/u_macro, so slashes count as dots and the
+  // escape and its closing space are dropped before comparing.
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] == "/")
+        result = {result, "."};
+      else if (path[index] != "\\" && path[index] != " ")
+        result = {result, path.substr(index, index)};
+    end
+    return result;
+  endfunction
+
   function automatic bit path_matches(string path);
     if (path.len() > own_path.len())
       return 0;
@@ -30,7 +45,7 @@ module fakeram7_64x256 (
   initial begin
     faulty      = 1'b0;
     faulty_zero = 1'b0;
-    own_path    = $sformatf("%m");
+    own_path    = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_path))
       faulty = path_matches(fault_path);
     if ($value$plusargs("sram_fault_zero=%s", fault_path))

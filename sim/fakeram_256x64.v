@@ -5,7 +5,7 @@
 // The kit model ORs each write into the old word; this one stores it. Reads
 // return the old word on a write. With ce low the output holds.
 // +sram_fault=PATH sticks bit 0 of word 0 at 1 in the instance whose path
-// ends in PATH, for BIST tests, and +sram_fault_zero=PATH sticks the same
+// ends in PATH (in a netlist too), for BIST tests, and +sram_fault_zero=PATH sticks the same
 // bit at 0.
 module fakeram_256x64 (
   output reg  [63:0]  rd_out,
@@ -22,6 +22,21 @@ module fakeram_256x64 (
   string      fault_path;
   string      own_path;
 
+  // A flattened netlist names the macro with an escaped identifier such as
+  // \u_point_buffer/u_point0/u_macro, so slashes count as dots and the
+  // escape and its closing space are dropped before comparing.
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] == "/")
+        result = {result, "."};
+      else if (path[index] != "\\" && path[index] != " ")
+        result = {result, path.substr(index, index)};
+    end
+    return result;
+  endfunction
+
   function automatic bit path_matches(string path);
     if (path.len() > own_path.len())
       return 0;
@@ -31,7 +46,7 @@ module fakeram_256x64 (
   initial begin
     faulty      = 1'b0;
     faulty_zero = 1'b0;
-    own_path    = $sformatf("%m");
+    own_path    = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_path))
       faulty = path_matches(fault_path);
     if ($value$plusargs("sram_fault_zero=%s", fault_path))

@@ -204,30 +204,35 @@ check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def 
 	CHECK_LEVEL=pfn_slice  CHECK_DEF=$(SLICE)/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=jacana_pfn CHECK_DEF=$(TOP)/placed.def   openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Negative placed slack passes only while signoff/pending lists it
-slack: $(SLICE)/reports/place_func_paths.txt $(TOP)/reports/place_func_paths.txt
-	python3 scripts/check_slack.py pfn_slice  $(SLICE)/reports/place_func_paths.txt signoff/pending
-	python3 scripts/check_slack.py jacana_pfn $(TOP)/reports/place_func_paths.txt   signoff/pending
+# Negative routed slack and router markers pass only while signoff/pending
+# lists them
+slack: $(SLICE)/final.def $(TOP)/final.def
+	python3 scripts/check_routed.py pfn_slice  $(SLICE)/reports/final_summary.txt signoff/pending
+	python3 scripts/check_routed.py jacana_pfn $(TOP)/reports/final_summary.txt   signoff/pending
 
 equivalence: $(SLICE)/equivalence/pass $(TOP)/equivalence/pass
 
-$(SLICE)/equivalence/pass: $(call stamps,$(SLICE)/placed.v $(SLICE)/synth.v $(RTL_SLICE) tools/tools.mk)
+$(SLICE)/equivalence/pass: $(call stamps,$(SLICE)/final.v $(SLICE)/synth.v $(RTL_SLICE) tools/tools.mk)
 	$(call equivalence,pfn_slice,$(RTL_SLICE),,'clk',)
 	touch $@
 
-$(TOP)/equivalence/pass: $(call stamps,$(TOP)/placed.v $(TOP)/synth.v $(RTL_TOP) tools/tools.mk)
+$(TOP)/equivalence/pass: $(call stamps,$(TOP)/final.v $(TOP)/synth.v $(RTL_TOP) tools/tools.mk)
 	$(call equivalence,jacana_pfn,$(RTL_TOP),--blackbox pfn_slice,'clk'$(comma) 'tap_tck',echo "control_rule: off";)
 	touch $@
 
-# The bench, the early sign-off and the lock come from the sign-off rules.
+# The bench, coverage, the early sign-off and the lock come from the sign-off
+# rules. The flow runs through detailed routing at both levels.
 ci:
 	$(MAKE) bench
 	$(MAKE) mutants
-	$(MAKE) place
+	$(MAKE) coverage
+	$(MAKE) route
 	$(MAKE) check-floorplan
 	$(MAKE) slack
 	$(MAKE) early
 	$(MAKE) equivalence
+	$(MAKE) reset-x
+	$(MAKE) scan-shift
 
 clean:
 	rm -rf $(SLICE) $(TOP) build/stamps

@@ -119,6 +119,11 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+
+# Every SRAM counts at its active power through the peak window, as the
+# abstract models carry none of their own
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram_256x64  = 4.0
 sources.VDD = [
   ["M9", 36.864, 31.110], ["M9", 36.864, 37.110], ["M9", 36.864, 43.110], ["M9", 36.864, 131.110],
   ["M9", 36.864, 137.110], ["M9", 36.864, 143.110], ["M9", 36.864, 231.110], ["M9", 36.864, 237.110],

@@ -5,7 +5,7 @@
 SIGNOFF_LEVELS  := pfn_slice jacana_pfn
 SIGNOFF_THREADS := 8
 
-.PHONY: bench mutants early lock
+.PHONY: bench mutants coverage early lock
 
 # ---------------------------------------------------------------------------
 # Source checks
@@ -27,6 +27,14 @@ mutants:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --only mutants \
 	    --out build/signoff/$$level.mutants -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+coverage:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage \
+	    --out build/signoff/$$level.coverage -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 

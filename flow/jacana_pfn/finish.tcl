@@ -48,6 +48,15 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# One line a figure, for the routed-slack check
+set summary [open $build_dir/reports/final_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $summary [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set markers [open $build_dir/reports/final_drc.rpt]
+puts $summary "router_violations [regexp -all -line {^violation type} [read $markers]]"
+close $markers
+close $summary
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------

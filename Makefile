@@ -8,6 +8,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 -include signoff/signoff.mk
 
 # ---------------------------------------------------------------------------
@@ -51,7 +52,7 @@ FORCE:
 # Every step runs on 8 threads, so steps run one at a time
 .NOTPARALLEL:
 
-.PHONY: place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
+.PHONY: signoff place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
         check-floorplan slack picture images equivalence ci clean tool-versions FORCE
 
 # ---------------------------------------------------------------------------
@@ -233,6 +234,17 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) reset-x
 	$(MAKE) scan-shift
+
+# From a clean checkout: both levels to GDS, the whole sign-off of each
+# level, then the project's own checks. Every step runs, and the target
+# fails if any did.
+signoff:
+	$(MAKE) route
+	status=0; \
+	for step in whole reset-x scan-shift measure; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(SLICE) $(TOP) build/stamps

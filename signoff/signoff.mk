@@ -5,7 +5,7 @@
 SIGNOFF_LEVELS  := pfn_slice jacana_pfn
 SIGNOFF_THREADS := 8
 
-.PHONY: bench mutants coverage early lock
+.PHONY: bench mutants coverage early lock whole
 
 # ---------------------------------------------------------------------------
 # Source checks
@@ -50,6 +50,20 @@ early:
 	  layout=build/$$level/placed.def; \
 	  [ -f $$layout ] || layout=build/$$level/synth.v; \
 	  signoff run signoff/$$level.toml --early $$layout -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Whole runs
+# ---------------------------------------------------------------------------
+
+# Every check of each level, slice first, into build/signoff/LEVEL. A level
+# with a failure that signoff/pending does not list fails the target, and
+# the next level still runs.
+whole:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
 	exit $$status
 

@@ -9,10 +9,9 @@ design  = "design.json"
 # Files
 # ---------------------------------------------------------------------------
 
-# The placed DEF stands in for the routed one until routing exists
 [files]
 synth = "build/jacana_pfn/synth.v"
-def   = "build/jacana_pfn/placed.def"
+def   = "build/jacana_pfn/final.def"
 gds   = "build/jacana_pfn/final.gds"
 
 # ---------------------------------------------------------------------------
@@ -110,7 +109,7 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 # ---------------------------------------------------------------------------
 
 # The peak window of the sustained workload. Bumps stand on a 50 um grid
-# centred on the placed outline (880.128 x 374.220 um, 17 x 7 bumps), VDD
+# centred on the placed outline (896.256 x 373.140 um, 17 x 7 bumps), VDD
 # where column plus row is even and VSS where it is odd. Each feeds three
 # points 6 um apart on its own net's M9 strap, 3.2 um west (VDD) or east
 # (VSS) of its centre. The top's grid script writes the same list for the
@@ -125,96 +124,96 @@ to_ns    = "peak_end_ns"
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_256x64  = 4.0
 sources.VDD = [
-  ["M9", 36.864, 31.110], ["M9", 36.864, 37.110], ["M9", 36.864, 43.110], ["M9", 36.864, 131.110],
-  ["M9", 36.864, 137.110], ["M9", 36.864, 143.110], ["M9", 36.864, 231.110], ["M9", 36.864, 237.110],
-  ["M9", 36.864, 243.110], ["M9", 36.864, 331.110], ["M9", 36.864, 337.110], ["M9", 36.864, 343.110],
-  ["M9", 86.864, 81.110], ["M9", 86.864, 87.110], ["M9", 86.864, 93.110], ["M9", 86.864, 181.110],
-  ["M9", 86.864, 187.110], ["M9", 86.864, 193.110], ["M9", 86.864, 281.110], ["M9", 86.864, 287.110],
-  ["M9", 86.864, 293.110], ["M9", 136.864, 31.110], ["M9", 136.864, 37.110], ["M9", 136.864, 43.110],
-  ["M9", 136.864, 131.110], ["M9", 136.864, 137.110], ["M9", 136.864, 143.110], ["M9", 136.864, 231.110],
-  ["M9", 136.864, 237.110], ["M9", 136.864, 243.110], ["M9", 136.864, 331.110], ["M9", 136.864, 337.110],
-  ["M9", 136.864, 343.110], ["M9", 186.864, 81.110], ["M9", 186.864, 87.110], ["M9", 186.864, 93.110],
-  ["M9", 186.864, 181.110], ["M9", 186.864, 187.110], ["M9", 186.864, 193.110], ["M9", 186.864, 281.110],
-  ["M9", 186.864, 287.110], ["M9", 186.864, 293.110], ["M9", 236.864, 31.110], ["M9", 236.864, 37.110],
-  ["M9", 236.864, 43.110], ["M9", 236.864, 131.110], ["M9", 236.864, 137.110], ["M9", 236.864, 143.110],
-  ["M9", 236.864, 231.110], ["M9", 236.864, 237.110], ["M9", 236.864, 243.110], ["M9", 236.864, 331.110],
-  ["M9", 236.864, 337.110], ["M9", 236.864, 343.110], ["M9", 286.864, 81.110], ["M9", 286.864, 87.110],
-  ["M9", 286.864, 93.110], ["M9", 286.864, 181.110], ["M9", 286.864, 187.110], ["M9", 286.864, 193.110],
-  ["M9", 286.864, 281.110], ["M9", 286.864, 287.110], ["M9", 286.864, 293.110], ["M9", 336.864, 31.110],
-  ["M9", 336.864, 37.110], ["M9", 336.864, 43.110], ["M9", 336.864, 131.110], ["M9", 336.864, 137.110],
-  ["M9", 336.864, 143.110], ["M9", 336.864, 231.110], ["M9", 336.864, 237.110], ["M9", 336.864, 243.110],
-  ["M9", 336.864, 331.110], ["M9", 336.864, 337.110], ["M9", 336.864, 343.110], ["M9", 386.864, 81.110],
-  ["M9", 386.864, 87.110], ["M9", 386.864, 93.110], ["M9", 386.864, 181.110], ["M9", 386.864, 187.110],
-  ["M9", 386.864, 193.110], ["M9", 386.864, 281.110], ["M9", 386.864, 287.110], ["M9", 386.864, 293.110],
-  ["M9", 436.864, 31.110], ["M9", 436.864, 37.110], ["M9", 436.864, 43.110], ["M9", 436.864, 131.110],
-  ["M9", 436.864, 137.110], ["M9", 436.864, 143.110], ["M9", 436.864, 231.110], ["M9", 436.864, 237.110],
-  ["M9", 436.864, 243.110], ["M9", 436.864, 331.110], ["M9", 436.864, 337.110], ["M9", 436.864, 343.110],
-  ["M9", 486.864, 81.110], ["M9", 486.864, 87.110], ["M9", 486.864, 93.110], ["M9", 486.864, 181.110],
-  ["M9", 486.864, 187.110], ["M9", 486.864, 193.110], ["M9", 486.864, 281.110], ["M9", 486.864, 287.110],
-  ["M9", 486.864, 293.110], ["M9", 536.864, 31.110], ["M9", 536.864, 37.110], ["M9", 536.864, 43.110],
-  ["M9", 536.864, 131.110], ["M9", 536.864, 137.110], ["M9", 536.864, 143.110], ["M9", 536.864, 231.110],
-  ["M9", 536.864, 237.110], ["M9", 536.864, 243.110], ["M9", 536.864, 331.110], ["M9", 536.864, 337.110],
-  ["M9", 536.864, 343.110], ["M9", 586.864, 81.110], ["M9", 586.864, 87.110], ["M9", 586.864, 93.110],
-  ["M9", 586.864, 181.110], ["M9", 586.864, 187.110], ["M9", 586.864, 193.110], ["M9", 586.864, 281.110],
-  ["M9", 586.864, 287.110], ["M9", 586.864, 293.110], ["M9", 636.864, 31.110], ["M9", 636.864, 37.110],
-  ["M9", 636.864, 43.110], ["M9", 636.864, 131.110], ["M9", 636.864, 137.110], ["M9", 636.864, 143.110],
-  ["M9", 636.864, 231.110], ["M9", 636.864, 237.110], ["M9", 636.864, 243.110], ["M9", 636.864, 331.110],
-  ["M9", 636.864, 337.110], ["M9", 636.864, 343.110], ["M9", 686.864, 81.110], ["M9", 686.864, 87.110],
-  ["M9", 686.864, 93.110], ["M9", 686.864, 181.110], ["M9", 686.864, 187.110], ["M9", 686.864, 193.110],
-  ["M9", 686.864, 281.110], ["M9", 686.864, 287.110], ["M9", 686.864, 293.110], ["M9", 736.864, 31.110],
-  ["M9", 736.864, 37.110], ["M9", 736.864, 43.110], ["M9", 736.864, 131.110], ["M9", 736.864, 137.110],
-  ["M9", 736.864, 143.110], ["M9", 736.864, 231.110], ["M9", 736.864, 237.110], ["M9", 736.864, 243.110],
-  ["M9", 736.864, 331.110], ["M9", 736.864, 337.110], ["M9", 736.864, 343.110], ["M9", 786.864, 81.110],
-  ["M9", 786.864, 87.110], ["M9", 786.864, 93.110], ["M9", 786.864, 181.110], ["M9", 786.864, 187.110],
-  ["M9", 786.864, 193.110], ["M9", 786.864, 281.110], ["M9", 786.864, 287.110], ["M9", 786.864, 293.110],
-  ["M9", 836.864, 31.110], ["M9", 836.864, 37.110], ["M9", 836.864, 43.110], ["M9", 836.864, 131.110],
-  ["M9", 836.864, 137.110], ["M9", 836.864, 143.110], ["M9", 836.864, 231.110], ["M9", 836.864, 237.110],
-  ["M9", 836.864, 243.110], ["M9", 836.864, 331.110], ["M9", 836.864, 337.110], ["M9", 836.864, 343.110]
+  ["M9", 44.928, 30.570], ["M9", 44.928, 36.570], ["M9", 44.928, 42.570], ["M9", 44.928, 130.570],
+  ["M9", 44.928, 136.570], ["M9", 44.928, 142.570], ["M9", 44.928, 230.570], ["M9", 44.928, 236.570],
+  ["M9", 44.928, 242.570], ["M9", 44.928, 330.570], ["M9", 44.928, 336.570], ["M9", 44.928, 342.570],
+  ["M9", 94.928, 80.570], ["M9", 94.928, 86.570], ["M9", 94.928, 92.570], ["M9", 94.928, 180.570],
+  ["M9", 94.928, 186.570], ["M9", 94.928, 192.570], ["M9", 94.928, 280.570], ["M9", 94.928, 286.570],
+  ["M9", 94.928, 292.570], ["M9", 144.928, 30.570], ["M9", 144.928, 36.570], ["M9", 144.928, 42.570],
+  ["M9", 144.928, 130.570], ["M9", 144.928, 136.570], ["M9", 144.928, 142.570], ["M9", 144.928, 230.570],
+  ["M9", 144.928, 236.570], ["M9", 144.928, 242.570], ["M9", 144.928, 330.570], ["M9", 144.928, 336.570],
+  ["M9", 144.928, 342.570], ["M9", 194.928, 80.570], ["M9", 194.928, 86.570], ["M9", 194.928, 92.570],
+  ["M9", 194.928, 180.570], ["M9", 194.928, 186.570], ["M9", 194.928, 192.570], ["M9", 194.928, 280.570],
+  ["M9", 194.928, 286.570], ["M9", 194.928, 292.570], ["M9", 244.928, 30.570], ["M9", 244.928, 36.570],
+  ["M9", 244.928, 42.570], ["M9", 244.928, 130.570], ["M9", 244.928, 136.570], ["M9", 244.928, 142.570],
+  ["M9", 244.928, 230.570], ["M9", 244.928, 236.570], ["M9", 244.928, 242.570], ["M9", 244.928, 330.570],
+  ["M9", 244.928, 336.570], ["M9", 244.928, 342.570], ["M9", 294.928, 80.570], ["M9", 294.928, 86.570],
+  ["M9", 294.928, 92.570], ["M9", 294.928, 180.570], ["M9", 294.928, 186.570], ["M9", 294.928, 192.570],
+  ["M9", 294.928, 280.570], ["M9", 294.928, 286.570], ["M9", 294.928, 292.570], ["M9", 344.928, 30.570],
+  ["M9", 344.928, 36.570], ["M9", 344.928, 42.570], ["M9", 344.928, 130.570], ["M9", 344.928, 136.570],
+  ["M9", 344.928, 142.570], ["M9", 344.928, 230.570], ["M9", 344.928, 236.570], ["M9", 344.928, 242.570],
+  ["M9", 344.928, 330.570], ["M9", 344.928, 336.570], ["M9", 344.928, 342.570], ["M9", 394.928, 80.570],
+  ["M9", 394.928, 86.570], ["M9", 394.928, 92.570], ["M9", 394.928, 180.570], ["M9", 394.928, 186.570],
+  ["M9", 394.928, 192.570], ["M9", 394.928, 280.570], ["M9", 394.928, 286.570], ["M9", 394.928, 292.570],
+  ["M9", 444.928, 30.570], ["M9", 444.928, 36.570], ["M9", 444.928, 42.570], ["M9", 444.928, 130.570],
+  ["M9", 444.928, 136.570], ["M9", 444.928, 142.570], ["M9", 444.928, 230.570], ["M9", 444.928, 236.570],
+  ["M9", 444.928, 242.570], ["M9", 444.928, 330.570], ["M9", 444.928, 336.570], ["M9", 444.928, 342.570],
+  ["M9", 494.928, 80.570], ["M9", 494.928, 86.570], ["M9", 494.928, 92.570], ["M9", 494.928, 180.570],
+  ["M9", 494.928, 186.570], ["M9", 494.928, 192.570], ["M9", 494.928, 280.570], ["M9", 494.928, 286.570],
+  ["M9", 494.928, 292.570], ["M9", 544.928, 30.570], ["M9", 544.928, 36.570], ["M9", 544.928, 42.570],
+  ["M9", 544.928, 130.570], ["M9", 544.928, 136.570], ["M9", 544.928, 142.570], ["M9", 544.928, 230.570],
+  ["M9", 544.928, 236.570], ["M9", 544.928, 242.570], ["M9", 544.928, 330.570], ["M9", 544.928, 336.570],
+  ["M9", 544.928, 342.570], ["M9", 594.928, 80.570], ["M9", 594.928, 86.570], ["M9", 594.928, 92.570],
+  ["M9", 594.928, 180.570], ["M9", 594.928, 186.570], ["M9", 594.928, 192.570], ["M9", 594.928, 280.570],
+  ["M9", 594.928, 286.570], ["M9", 594.928, 292.570], ["M9", 644.928, 30.570], ["M9", 644.928, 36.570],
+  ["M9", 644.928, 42.570], ["M9", 644.928, 130.570], ["M9", 644.928, 136.570], ["M9", 644.928, 142.570],
+  ["M9", 644.928, 230.570], ["M9", 644.928, 236.570], ["M9", 644.928, 242.570], ["M9", 644.928, 330.570],
+  ["M9", 644.928, 336.570], ["M9", 644.928, 342.570], ["M9", 694.928, 80.570], ["M9", 694.928, 86.570],
+  ["M9", 694.928, 92.570], ["M9", 694.928, 180.570], ["M9", 694.928, 186.570], ["M9", 694.928, 192.570],
+  ["M9", 694.928, 280.570], ["M9", 694.928, 286.570], ["M9", 694.928, 292.570], ["M9", 744.928, 30.570],
+  ["M9", 744.928, 36.570], ["M9", 744.928, 42.570], ["M9", 744.928, 130.570], ["M9", 744.928, 136.570],
+  ["M9", 744.928, 142.570], ["M9", 744.928, 230.570], ["M9", 744.928, 236.570], ["M9", 744.928, 242.570],
+  ["M9", 744.928, 330.570], ["M9", 744.928, 336.570], ["M9", 744.928, 342.570], ["M9", 794.928, 80.570],
+  ["M9", 794.928, 86.570], ["M9", 794.928, 92.570], ["M9", 794.928, 180.570], ["M9", 794.928, 186.570],
+  ["M9", 794.928, 192.570], ["M9", 794.928, 280.570], ["M9", 794.928, 286.570], ["M9", 794.928, 292.570],
+  ["M9", 844.928, 30.570], ["M9", 844.928, 36.570], ["M9", 844.928, 42.570], ["M9", 844.928, 130.570],
+  ["M9", 844.928, 136.570], ["M9", 844.928, 142.570], ["M9", 844.928, 230.570], ["M9", 844.928, 236.570],
+  ["M9", 844.928, 242.570], ["M9", 844.928, 330.570], ["M9", 844.928, 336.570], ["M9", 844.928, 342.570],
 ]
 sources.VSS = [
-  ["M9", 43.264, 81.110], ["M9", 43.264, 87.110], ["M9", 43.264, 93.110], ["M9", 43.264, 181.110],
-  ["M9", 43.264, 187.110], ["M9", 43.264, 193.110], ["M9", 43.264, 281.110], ["M9", 43.264, 287.110],
-  ["M9", 43.264, 293.110], ["M9", 93.264, 31.110], ["M9", 93.264, 37.110], ["M9", 93.264, 43.110],
-  ["M9", 93.264, 131.110], ["M9", 93.264, 137.110], ["M9", 93.264, 143.110], ["M9", 93.264, 231.110],
-  ["M9", 93.264, 237.110], ["M9", 93.264, 243.110], ["M9", 93.264, 331.110], ["M9", 93.264, 337.110],
-  ["M9", 93.264, 343.110], ["M9", 143.264, 81.110], ["M9", 143.264, 87.110], ["M9", 143.264, 93.110],
-  ["M9", 143.264, 181.110], ["M9", 143.264, 187.110], ["M9", 143.264, 193.110], ["M9", 143.264, 281.110],
-  ["M9", 143.264, 287.110], ["M9", 143.264, 293.110], ["M9", 193.264, 31.110], ["M9", 193.264, 37.110],
-  ["M9", 193.264, 43.110], ["M9", 193.264, 131.110], ["M9", 193.264, 137.110], ["M9", 193.264, 143.110],
-  ["M9", 193.264, 231.110], ["M9", 193.264, 237.110], ["M9", 193.264, 243.110], ["M9", 193.264, 331.110],
-  ["M9", 193.264, 337.110], ["M9", 193.264, 343.110], ["M9", 243.264, 81.110], ["M9", 243.264, 87.110],
-  ["M9", 243.264, 93.110], ["M9", 243.264, 181.110], ["M9", 243.264, 187.110], ["M9", 243.264, 193.110],
-  ["M9", 243.264, 281.110], ["M9", 243.264, 287.110], ["M9", 243.264, 293.110], ["M9", 293.264, 31.110],
-  ["M9", 293.264, 37.110], ["M9", 293.264, 43.110], ["M9", 293.264, 131.110], ["M9", 293.264, 137.110],
-  ["M9", 293.264, 143.110], ["M9", 293.264, 231.110], ["M9", 293.264, 237.110], ["M9", 293.264, 243.110],
-  ["M9", 293.264, 331.110], ["M9", 293.264, 337.110], ["M9", 293.264, 343.110], ["M9", 343.264, 81.110],
-  ["M9", 343.264, 87.110], ["M9", 343.264, 93.110], ["M9", 343.264, 181.110], ["M9", 343.264, 187.110],
-  ["M9", 343.264, 193.110], ["M9", 343.264, 281.110], ["M9", 343.264, 287.110], ["M9", 343.264, 293.110],
-  ["M9", 393.264, 31.110], ["M9", 393.264, 37.110], ["M9", 393.264, 43.110], ["M9", 393.264, 131.110],
-  ["M9", 393.264, 137.110], ["M9", 393.264, 143.110], ["M9", 393.264, 231.110], ["M9", 393.264, 237.110],
-  ["M9", 393.264, 243.110], ["M9", 393.264, 331.110], ["M9", 393.264, 337.110], ["M9", 393.264, 343.110],
-  ["M9", 443.264, 81.110], ["M9", 443.264, 87.110], ["M9", 443.264, 93.110], ["M9", 443.264, 181.110],
-  ["M9", 443.264, 187.110], ["M9", 443.264, 193.110], ["M9", 443.264, 281.110], ["M9", 443.264, 287.110],
-  ["M9", 443.264, 293.110], ["M9", 493.264, 31.110], ["M9", 493.264, 37.110], ["M9", 493.264, 43.110],
-  ["M9", 493.264, 131.110], ["M9", 493.264, 137.110], ["M9", 493.264, 143.110], ["M9", 493.264, 231.110],
-  ["M9", 493.264, 237.110], ["M9", 493.264, 243.110], ["M9", 493.264, 331.110], ["M9", 493.264, 337.110],
-  ["M9", 493.264, 343.110], ["M9", 543.264, 81.110], ["M9", 543.264, 87.110], ["M9", 543.264, 93.110],
-  ["M9", 543.264, 181.110], ["M9", 543.264, 187.110], ["M9", 543.264, 193.110], ["M9", 543.264, 281.110],
-  ["M9", 543.264, 287.110], ["M9", 543.264, 293.110], ["M9", 593.264, 31.110], ["M9", 593.264, 37.110],
-  ["M9", 593.264, 43.110], ["M9", 593.264, 131.110], ["M9", 593.264, 137.110], ["M9", 593.264, 143.110],
-  ["M9", 593.264, 231.110], ["M9", 593.264, 237.110], ["M9", 593.264, 243.110], ["M9", 593.264, 331.110],
-  ["M9", 593.264, 337.110], ["M9", 593.264, 343.110], ["M9", 643.264, 81.110], ["M9", 643.264, 87.110],
-  ["M9", 643.264, 93.110], ["M9", 643.264, 181.110], ["M9", 643.264, 187.110], ["M9", 643.264, 193.110],
-  ["M9", 643.264, 281.110], ["M9", 643.264, 287.110], ["M9", 643.264, 293.110], ["M9", 693.264, 31.110],
-  ["M9", 693.264, 37.110], ["M9", 693.264, 43.110], ["M9", 693.264, 131.110], ["M9", 693.264, 137.110],
-  ["M9", 693.264, 143.110], ["M9", 693.264, 231.110], ["M9", 693.264, 237.110], ["M9", 693.264, 243.110],
-  ["M9", 693.264, 331.110], ["M9", 693.264, 337.110], ["M9", 693.264, 343.110], ["M9", 743.264, 81.110],
-  ["M9", 743.264, 87.110], ["M9", 743.264, 93.110], ["M9", 743.264, 181.110], ["M9", 743.264, 187.110],
-  ["M9", 743.264, 193.110], ["M9", 743.264, 281.110], ["M9", 743.264, 287.110], ["M9", 743.264, 293.110],
-  ["M9", 793.264, 31.110], ["M9", 793.264, 37.110], ["M9", 793.264, 43.110], ["M9", 793.264, 131.110],
-  ["M9", 793.264, 137.110], ["M9", 793.264, 143.110], ["M9", 793.264, 231.110], ["M9", 793.264, 237.110],
-  ["M9", 793.264, 243.110], ["M9", 793.264, 331.110], ["M9", 793.264, 337.110], ["M9", 793.264, 343.110],
-  ["M9", 843.264, 81.110], ["M9", 843.264, 87.110], ["M9", 843.264, 93.110], ["M9", 843.264, 181.110],
-  ["M9", 843.264, 187.110], ["M9", 843.264, 193.110], ["M9", 843.264, 281.110], ["M9", 843.264, 287.110],
-  ["M9", 843.264, 293.110]
+  ["M9", 51.328, 80.570], ["M9", 51.328, 86.570], ["M9", 51.328, 92.570], ["M9", 51.328, 180.570],
+  ["M9", 51.328, 186.570], ["M9", 51.328, 192.570], ["M9", 51.328, 280.570], ["M9", 51.328, 286.570],
+  ["M9", 51.328, 292.570], ["M9", 101.328, 30.570], ["M9", 101.328, 36.570], ["M9", 101.328, 42.570],
+  ["M9", 101.328, 130.570], ["M9", 101.328, 136.570], ["M9", 101.328, 142.570], ["M9", 101.328, 230.570],
+  ["M9", 101.328, 236.570], ["M9", 101.328, 242.570], ["M9", 101.328, 330.570], ["M9", 101.328, 336.570],
+  ["M9", 101.328, 342.570], ["M9", 151.328, 80.570], ["M9", 151.328, 86.570], ["M9", 151.328, 92.570],
+  ["M9", 151.328, 180.570], ["M9", 151.328, 186.570], ["M9", 151.328, 192.570], ["M9", 151.328, 280.570],
+  ["M9", 151.328, 286.570], ["M9", 151.328, 292.570], ["M9", 201.328, 30.570], ["M9", 201.328, 36.570],
+  ["M9", 201.328, 42.570], ["M9", 201.328, 130.570], ["M9", 201.328, 136.570], ["M9", 201.328, 142.570],
+  ["M9", 201.328, 230.570], ["M9", 201.328, 236.570], ["M9", 201.328, 242.570], ["M9", 201.328, 330.570],
+  ["M9", 201.328, 336.570], ["M9", 201.328, 342.570], ["M9", 251.328, 80.570], ["M9", 251.328, 86.570],
+  ["M9", 251.328, 92.570], ["M9", 251.328, 180.570], ["M9", 251.328, 186.570], ["M9", 251.328, 192.570],
+  ["M9", 251.328, 280.570], ["M9", 251.328, 286.570], ["M9", 251.328, 292.570], ["M9", 301.328, 30.570],
+  ["M9", 301.328, 36.570], ["M9", 301.328, 42.570], ["M9", 301.328, 130.570], ["M9", 301.328, 136.570],
+  ["M9", 301.328, 142.570], ["M9", 301.328, 230.570], ["M9", 301.328, 236.570], ["M9", 301.328, 242.570],
+  ["M9", 301.328, 330.570], ["M9", 301.328, 336.570], ["M9", 301.328, 342.570], ["M9", 351.328, 80.570],
+  ["M9", 351.328, 86.570], ["M9", 351.328, 92.570], ["M9", 351.328, 180.570], ["M9", 351.328, 186.570],
+  ["M9", 351.328, 192.570], ["M9", 351.328, 280.570], ["M9", 351.328, 286.570], ["M9", 351.328, 292.570],
+  ["M9", 401.328, 30.570], ["M9", 401.328, 36.570], ["M9", 401.328, 42.570], ["M9", 401.328, 130.570],
+  ["M9", 401.328, 136.570], ["M9", 401.328, 142.570], ["M9", 401.328, 230.570], ["M9", 401.328, 236.570],
+  ["M9", 401.328, 242.570], ["M9", 401.328, 330.570], ["M9", 401.328, 336.570], ["M9", 401.328, 342.570],
+  ["M9", 451.328, 80.570], ["M9", 451.328, 86.570], ["M9", 451.328, 92.570], ["M9", 451.328, 180.570],
+  ["M9", 451.328, 186.570], ["M9", 451.328, 192.570], ["M9", 451.328, 280.570], ["M9", 451.328, 286.570],
+  ["M9", 451.328, 292.570], ["M9", 501.328, 30.570], ["M9", 501.328, 36.570], ["M9", 501.328, 42.570],
+  ["M9", 501.328, 130.570], ["M9", 501.328, 136.570], ["M9", 501.328, 142.570], ["M9", 501.328, 230.570],
+  ["M9", 501.328, 236.570], ["M9", 501.328, 242.570], ["M9", 501.328, 330.570], ["M9", 501.328, 336.570],
+  ["M9", 501.328, 342.570], ["M9", 551.328, 80.570], ["M9", 551.328, 86.570], ["M9", 551.328, 92.570],
+  ["M9", 551.328, 180.570], ["M9", 551.328, 186.570], ["M9", 551.328, 192.570], ["M9", 551.328, 280.570],
+  ["M9", 551.328, 286.570], ["M9", 551.328, 292.570], ["M9", 601.328, 30.570], ["M9", 601.328, 36.570],
+  ["M9", 601.328, 42.570], ["M9", 601.328, 130.570], ["M9", 601.328, 136.570], ["M9", 601.328, 142.570],
+  ["M9", 601.328, 230.570], ["M9", 601.328, 236.570], ["M9", 601.328, 242.570], ["M9", 601.328, 330.570],
+  ["M9", 601.328, 336.570], ["M9", 601.328, 342.570], ["M9", 651.328, 80.570], ["M9", 651.328, 86.570],
+  ["M9", 651.328, 92.570], ["M9", 651.328, 180.570], ["M9", 651.328, 186.570], ["M9", 651.328, 192.570],
+  ["M9", 651.328, 280.570], ["M9", 651.328, 286.570], ["M9", 651.328, 292.570], ["M9", 701.328, 30.570],
+  ["M9", 701.328, 36.570], ["M9", 701.328, 42.570], ["M9", 701.328, 130.570], ["M9", 701.328, 136.570],
+  ["M9", 701.328, 142.570], ["M9", 701.328, 230.570], ["M9", 701.328, 236.570], ["M9", 701.328, 242.570],
+  ["M9", 701.328, 330.570], ["M9", 701.328, 336.570], ["M9", 701.328, 342.570], ["M9", 751.328, 80.570],
+  ["M9", 751.328, 86.570], ["M9", 751.328, 92.570], ["M9", 751.328, 180.570], ["M9", 751.328, 186.570],
+  ["M9", 751.328, 192.570], ["M9", 751.328, 280.570], ["M9", 751.328, 286.570], ["M9", 751.328, 292.570],
+  ["M9", 801.328, 30.570], ["M9", 801.328, 36.570], ["M9", 801.328, 42.570], ["M9", 801.328, 130.570],
+  ["M9", 801.328, 136.570], ["M9", 801.328, 142.570], ["M9", 801.328, 230.570], ["M9", 801.328, 236.570],
+  ["M9", 801.328, 242.570], ["M9", 801.328, 330.570], ["M9", 801.328, 336.570], ["M9", 801.328, 342.570],
+  ["M9", 851.328, 80.570], ["M9", 851.328, 86.570], ["M9", 851.328, 92.570], ["M9", 851.328, 180.570],
+  ["M9", 851.328, 186.570], ["M9", 851.328, 192.570], ["M9", 851.328, 280.570], ["M9", 851.328, 286.570],
+  ["M9", 851.328, 292.570],
 ]

@@ -22,14 +22,22 @@ set routed_setup_margin 3
 set routed_hold_margin  5
 
 # ---------------------------------------------------------------------------
-# Scan enable
+# Scan ports
 # ---------------------------------------------------------------------------
 
-# scan_en switches only in scan shift, at 200 MHz, where sign-off times it in
-# its own mode. Against the functional clock its setup is no limit, so the
-# repair leaves it alone. Hold on it is still repaired.
-proc ignore_scan_enable_setup {} {
-  set_false_path -setup -from [get_ports scan_en]
+# scan_en, scan_in and scan_out switch only in scan shift, at 200 MHz (seven
+# functional periods), where sign-off times them in their own mode. The
+# flow gives their paths three functional periods, which leaves less inside
+# each level than shift does (slice 1.68 against 1.75 ns, top 1.79 against
+# 2.5 ns), so setup repair still keeps their buffer trees short. Hold stays
+# at the launching edge.
+proc relax_scan_paths {} {
+  set inputs  [get_ports {scan_en scan_in*}]
+  set outputs [get_ports scan_out*]
+  set_multicycle_path 3 -setup -from $inputs
+  set_multicycle_path 2 -hold  -from $inputs
+  set_multicycle_path 3 -setup -to   $outputs
+  set_multicycle_path 2 -hold  -to   $outputs
 }
 
 # ---------------------------------------------------------------------------

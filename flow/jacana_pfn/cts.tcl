@@ -11,7 +11,7 @@ source flow/common/clock_tree.tcl
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_top_wire_rc
-ignore_scan_enable_setup
+relax_scan_paths
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -29,7 +29,7 @@ source tools/hooks/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-ignore_scan_enable_setup
+relax_scan_paths
 
 estimate_parasitics -placement
 report_tree_arrivals $build_dir/reports/cts_clock.txt

@@ -10,7 +10,7 @@ source flow/common/clock_tree.tcl
 
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-ignore_scan_enable_setup
+relax_scan_paths
 
 # ---------------------------------------------------------------------------
 # Register tree
@@ -43,7 +43,7 @@ attach_macro_clocks $sram_pins $macro_clock_lead BUFx4_ASAP7_75t_SL
 # it exists.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-ignore_scan_enable_setup
+relax_scan_paths
 
 estimate_parasitics -placement
 report_tree_arrivals $build_dir/reports/cts_clock.txt

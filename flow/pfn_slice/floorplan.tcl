@@ -20,14 +20,16 @@ read_sdc $::env(FLOW_SDC)
 # The width follows from the area at 62% utilization:
 #   SRAMs      7 x 33.25 x 46.8 + 2 x 16.72 x 42.0        = 12,297 um2
 #   cells      synthesized area, plus the scan swap of every DFFHQN to its
-#              SDFH twin (counted exactly below), plus 3% for repair buffers
-#              and 1.5% for tap cells
+#              SDFH twin (counted exactly below), plus 10% for what the
+#              layout adds: port buffers and the clock tree 3.5%, hold and
+#              repair buffers 5%, tap cells 1.5%
 #   core       (SRAMs + cells) / 0.62, over the fixed height
 # and is rounded up to the 0.432 um step that suits both the 0.054 um site
 # and the 0.048 um M5 track, so pins on the south edge sit on tracks. With
-# about 6,300 um2 of cells and 730 um2 more for the swap the slice is
+# about 6,300 um2 of cells and 730 um2 more for the swap the slice was
 # 203.5 um wide, against 195 um for the 6,500 um2 first estimated without
-# the scan flops.
+# the scan flops. The first routed slice (run r07) held 10.9% more cell area
+# than its scan netlist and reached 63.0% with an allowance of 4.5%.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -51,7 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set placed_area [expr {$macro_area + ($cell_area + $scan_area) + 0.045 * $cell_area}]
+set placed_area [expr {$macro_area + ($cell_area + $scan_area) + 0.10 * $cell_area}]
 set core_area   [expr {$placed_area / $target_utilization}]
 set step        0.432
 set core_width  [expr {$step * ceil($core_area / $core_height / $step)}]

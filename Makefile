@@ -181,24 +181,24 @@ place: slice-place top-place
 
 route: slice-route slice-views top-route
 
-# Pictures are drawn from the placed DEF, since the viewer cannot read the
+# Pictures are drawn from the routed DEF, since the viewer cannot read the
 # layout database of the flow.
-picture: $(SLICE)/placed.png $(TOP)/placed.png
+picture: $(SLICE)/final.png $(TOP)/final.png
 
-$(SLICE)/placed.png: $(call stamps,flow/pfn_slice/picture.tcl $(SLICE)/placed.def)
+$(SLICE)/final.png: $(call stamps,flow/pfn_slice/picture.tcl $(SLICE)/final.def)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pfn_slice/picture.tcl \
 	  > $(SLICE)/logs/picture.log 2>&1 || $(call log_tail,$(SLICE)/logs/picture.log)
 
-$(TOP)/placed.png: $(call stamps,flow/jacana_pfn/picture.tcl $(TOP)/placed.def $(SLICE)/pfn_slice.lef)
+$(TOP)/final.png: $(call stamps,flow/jacana_pfn/picture.tcl $(TOP)/final.def $(SLICE)/pfn_slice.lef)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/jacana_pfn/picture.tcl \
 	  > $(TOP)/logs/picture.log 2>&1 || $(call log_tail,$(TOP)/logs/picture.log)
 
-# Small copies for the README, committed as doc/images/LEVEL_placed.png
-images: $(SLICE)/placed.def $(TOP)/placed.def
+# Small copies for the README, committed as doc/images/LEVEL_routed.png
+images: $(SLICE)/final.def $(TOP)/final.def
 	mkdir -p doc/images
-	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/pfn_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/pfn_slice_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/pfn_slice/picture.tcl > $(SLICE)/logs/images.log 2>&1 || $(call log_tail,$(SLICE)/logs/images.log)
-	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/jacana_pfn_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/jacana_pfn_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/jacana_pfn/picture.tcl > $(TOP)/logs/images.log 2>&1 || $(call log_tail,$(TOP)/logs/images.log)
 
 check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def $(TOP)/scan_chains.txt $(SLICE)/pfn_slice.lef

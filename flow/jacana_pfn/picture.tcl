@@ -1,5 +1,5 @@
 # ===========================================================================
-# picture.tcl : picture of the placed top from its DEF
+# picture.tcl : picture of the routed top from its DEF
 # ===========================================================================
 
 # Runs in openroad (QT_QPA_PLATFORM=offscreen), which cannot read the
@@ -13,12 +13,12 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $block_lef
-read_def $build_dir/placed.def
+read_def $build_dir/final.def
 
-# Cells, slices and the M8 half of the bump mesh. The other supply layers
-# and the unrouted signal nets are left out, and the width is enough for
-# single cells to be drawn.
-set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M9 Nets/Signal Nets/Clock}
+# Cells, slices and the top's signal and clock wires on M4 to M7. The
+# supply mesh and the lower layers are left out, and the width is enough
+# for single cells to be drawn.
+set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M8 Layers/M9 Nets/Power Nets/Ground}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
@@ -26,7 +26,7 @@ foreach control $hidden {
 
 # The committed copy in doc/images is drawn smaller, by make images
 set width 4000
-set picture $build_dir/placed.png
+set picture $build_dir/final.png
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width   $::env(PICTURE_WIDTH)
   set picture $::env(PICTURE_FILE)

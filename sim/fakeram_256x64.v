@@ -22,9 +22,11 @@ module fakeram_256x64 (
   string      fault_path;
   string      own_path;
 
-  // A flattened netlist names the macro with an escaped identifier such as
-  // \u_point_buffer/u_point0/u_macro, so slashes count as dots and the
-  // escape and its closing space are dropped before comparing.
+  // A netlist names the macro with an escaped identifier such as
+  // \u_point_buffer/u_point0/u_macro, and a flattened copy of it may read
+  // \u_u_point_buffer.u_point0.u_macro. Slashes count as dots, the escape
+  // and its closing space are dropped, and a doubled u_ at the start of a
+  // name counts once, before comparing.
   function automatic string plain_path(string path);
     string result;
     result = "";
@@ -33,6 +35,10 @@ module fakeram_256x64 (
         result = {result, "."};
       else if (path[index] != "\\" && path[index] != " ")
         result = {result, path.substr(index, index)};
+    end
+    for (int index = 0; index + 4 < result.len(); index++) begin
+      if (result[index] == "." && result.substr(index + 1, index + 4) == "u_u_")
+        result = {result.substr(0, index + 2), result.substr(index + 5, result.len() - 1)};
     end
     return result;
   endfunction

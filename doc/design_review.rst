@@ -9,8 +9,8 @@ Design Review
 1 Review
 ========
 
-Before any design work the plan of Jacana-PFN was reviewed by reviewers who
-had no part in it, against the requirements and the plan alone. Concrete cases
+Before any design work the plan of Jacana-PFN was reviewed against the
+requirements and the plan alone. Concrete cases
 were worked through the plan step by step: throughput and tile sizes, readout
 order, merge hazards, resets, malformed packets, mode changes, and timing
 budgets across the hierarchy and the corners. Only faults shown by a failing
@@ -131,7 +131,9 @@ table below.
      - Minor
      - The SRAM clock pins are placed about 30 ps early on the tree, and the
        hold buffers that remain are counted.
-     - hold at FF after the clock tree, with the hold-buffer count
+     - flow run r07: SRAMs 22 to 51 ps early at SS, hold +8.0 ps at FF
+       after about 3,960 hold buffers a slice (inputs held to a minimum
+       delay of 0 and scan shift paths among them)
    * - R10
      - The budgets left out the derate on about 400 ps of clock path that is
        not common to launch and capture, which costs about 20 ps on

@@ -559,11 +559,18 @@ its own models of both macros.
 
 ``clk`` enters at the centre of the south edge. The top builds a trunk along
 the spine with one branch for each slice's clock pin and balances its own
-registers against the slices' insertion delay. Between a top register and a
-slice register about 400 ps of the clock paths are not common to both. The
-SRAM clock pins are placed about 30 ps earlier on the tree than the registers
-that drive them (section 11). ``tck`` clocks only ``pfn_tap`` and the TAP side
-of its handshakes.
+registers against the slices' insertion delay, which the slice's timing view
+carries. Between a top register and a slice register about 400 ps of the
+clock paths are not common to both. ``tck`` clocks only ``pfn_tap`` and the
+TAP side of its handshakes, on a small tree of its own.
+
+Inside the slice the tree is built for the registers alone, with SLVT
+buffers and at most 20 ps of skew. The SRAM clock pins are left off the
+clock net while it is built. Each SRAM then gets a clock buffer of its own,
+fed from the ungated tree net nearest to it whose arrival leads the
+registers by about 30 ps (section 11). In the routed slice of run r07 the
+registers' clock arrives at 215 ps mean at SS and the SRAMs 22 to 51 ps
+before it.
 
 Every clock gate is a ``pfn_clock_gate`` with its test enable on ``scan_en``.
 Gates cover the MAC column groups, the requantizers, the running maximum, the
@@ -683,9 +690,9 @@ A slice holds about 12,300 um2 of SRAM and about 6,500 um2 of cells. Counting
 macros and cells together, 62% utilization gives a core of about 30,300 um2.
 The height follows from a column of three 64x256 macros (140.4 um) with rows
 above and below, about 155 um, and the width is then about 195 um. The first
-synthesis gave about 6,300 um2 of cells, and the scan swap and the timing
-repair about 1,900 um2 more, so the slice is built 214.272 x 155.52 um
-(33,324 um2) and placed at 62.4% (run r05).
+synthesis gave about 7,100 um2 of cells and the scan swap 900 um2 more. The
+clock tree, the port and hold buffers and the taps then add about 10% of
+the cell area, so the slice is built 218.16 x 155.52 um (33,928 um2).
 
 The table below gives the placement of the macros, which follows the data
 flow from the dispatch pins through the MAC array to the merge.
@@ -694,7 +701,8 @@ flow from the dispatch pins through the MAC array to the merge.
 Region                     Contents
 =========================  ==============================================================
 West column                Channel 0 to 31 SRAMs (tile bank 0 and bank 1 low halves, row
-                           queue low half), mirrored MY so their pins face east
+                           queue low half), mirrored MY so their pins face east, 0.96 um
+                           apart so the pins at each joint can be reached
 East column                Channel 32 to 63 SRAMs, placed R0 so their pins face west
 North edge, middle         Weight SRAM, above the MAC array
 South edge, middle         Both point SRAMs, beside the dispatch pins
@@ -714,7 +722,7 @@ Wider gaps hold cells. The slice routes up to M6.
 The top is about 800 um wide and 380 um tall in the plan. Four slice columns
 with a few microns between them set the width. Two rows of 155 um around a
 spine of about 50 um, with a few microns at the north and south edges, set the
-height. With the built slice the top is 880.128 x 374.220 um (run r05). The
+height. With the built slice the top is 896.256 x 373.140 um. The
 spine is sized by wiring rather than cells. The top's cells took about
 5,100 um2 in the plan and take about 12,600 um2 as placed, while about 700
 wires (the readout word, the dispatch bus and the requests) run its length
@@ -742,10 +750,13 @@ spine, and the egress slots at the east end next to the canvas pins.
 
 Bumps at a 50 um pitch alternate VDD and VSS over the whole outline and feed
 an M8 and M9 mesh. M7 straps carry the supply down to each slice's M6 straps,
-which are the slice's supply pins. Inside the slice the grid is M1 rails with
-M5 and M6 straps, and the M5 straps over each SRAM connect to its M4 supply
-stripes. Strap pitch and width are chosen so that the 256-bit weight word and
-the slice buses keep their tracks.
+which are the slice's supply pins. Inside the slice the grid is M1 and M2
+rails with M5 and M6 straps in pairs every 5.4 um, and the M5 straps over
+each SRAM connect to its M4 supply stripes. The straps take 7% of M5 and 14%
+of M6, so the 256-bit weight word and the slice buses keep their tracks.
+Along a rail the drop grows with the square of the strap spacing, and at a
+pitch of 10.8 um a run of clock buffers beside an SRAM halo, fed from one
+side, dropped 52 mV.
 
 Static IR drop must stay within 3% per rail at 1.25 times the peak power. The
 drops of the two levels add, so the limit is split between them at the peak

@@ -30,7 +30,17 @@ r04   7b5e6ff       jacana_pfn  placement   -132.7     -8.5         --      --  
 r05   aaf8afa       pfn_slice   placement   -21.1      -0.7         --      --        --     20,784
 r05   aaf8afa       jacana_pfn  placement   -64.0      -0.6         --      --        --     12,642
 r06   7e4fb7a       jacana_pfn  placement   -34.2      -0.4         --      --        --     --
+r07   1bb44f2       pfn_slice   routed      +27.3      0            +8.7    0         0      21,188
+r07   pre 2ab90b3   jacana_pfn  routed      -30.4      -0.6         +7.2    0         101    --
+r08   4a2aacd       pfn_slice   routed      +25.3      0            +8.0    0         0      21,160
+r08   4a2aacd       jacana_pfn  routed      +4.4       0            +9.2    0         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
+
+From r07 on, the routed figures are the router's own extraction after the
+repair on extracted wires, with propagated clocks, setup at SS and hold at
+FF. Overflow is that of global routing against the full capacity, and DRC
+the router's markers after fill. The r07 top row is the last of three top
+routes recorded in r07_first_route.rst.
 
 Areas are the placed cell area with the SRAMs at the slice, and without the
 slices at the top. In r03 the slice's die was 203.472 x 155.52 um (31,644

@@ -28,20 +28,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # a whole M2 rail. A via stack from M5 straight to M1 leaves bare V1 cuts,
 # which the signal vias beside them break the corner spacing rule against.
 #
-# Straps run in VSS/VDD pairs every 5.4 um (20 rows), evenly spread.
-#   M5  0.120 um wide: 4 of the 112 tracks per strap pitch, 7.1% of the layer
-#   M6  0.288 um wide: 6 of the 84 tracks per strap pitch, 14% of the layer
+# M5 straps run in VSS/VDD pairs every 2.7 um (10 rows) and M6 straps every
+# 5.4 um (20 rows), evenly spread.
+#   M5  0.120 um wide: 8 of the 112 tracks per 5.4 um, 14% of the layer
+#   M6  0.288 um wide: 6 of the 84 tracks per 5.4 um, 14% of the layer
 # The 256-bit weight word needs 12.3 um of M5 or 16.4 um of M6, and the
 # 512-bit readout twice that, so both buses keep over 80% of their layers.
-# The slice's share of the drop is 0.6% (4.2 mV). Along a rail, which is
-# M1 and M2 together, the drop grows with the square of the strap spacing,
-# and at 10.8 um a run of clock buffers beside a macro halo, fed from one
-# side only, dropped 52 mV. At 5.4 um each rail run is a quarter as long.
+# The slice's share of the drop is 0.6% (4.2 mV). Along a rail, which is M1
+# and M2 together, the drop grows with the square of the strap spacing, and
+# rows that end at an SRAM halo are fed from one side only. At 10.8 um a run
+# of clock buffers there dropped 52 mV (run s01), and at 5.4 um the worst
+# cells still dropped 4.6 mV (run s02).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -53,13 +55,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ---------------------------------------------------------------------------
 
 # The SRAMs' supply stripes run east-west on M4 over their whole width. Each
-# SRAM counts at 4 mW, 5.7 mA at 0.7 V, so over the SRAMs the M5 straps come
-# twice as often: a 64x256 SRAM then feeds through six VDD straps, and each
-# 10.8 um run between M6 crossings (42 ohm at 0.12 um) carries 0.22 mA, which
-# drops about 1.2 mV (I R / 8). At the core pitch it would be twice that.
+# SRAM counts at 4 mW, 5.7 mA at 0.7 V, and the narrow point SRAMs dropped
+# 4.7 mV with M5 straps every 5.4 um over them (run s02), so the straps over
+# the SRAMs come every 2.7 um as over the cells.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeram_256x64} -halo {0.048 0.048}
-add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 2.7 -offset 0.675
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -52,7 +52,7 @@ FORCE:
 # Every step runs on 8 threads, so steps run one at a time
 .NOTPARALLEL:
 
-.PHONY: signoff place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
+.PHONY: signoff handoff place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
         check-floorplan slack picture images equivalence ci clean tool-versions FORCE
 
 # ---------------------------------------------------------------------------
@@ -172,6 +172,45 @@ $(TOP)/7_1_global_route.odb $(TOP)/7_2_route.odb &: $(call stamps,flow/jacana_pf
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: \
     $(call stamps,flow/jacana_pfn/finish.tcl $(TOP)/7_2_route.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW) $(SLICE)/final.gds)
 	$(call run_stage,jacana_pfn,finish)
+
+$(TOP)/jacana_pfn.lef: $(call stamps,flow/jacana_pfn/abstract.tcl $(TOP)/final.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,abstract)
+
+$(TOP)/jacana_pfn_ss.lib: $(call stamps,flow/jacana_pfn/timing_view.tcl $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(TOP_VIEWS))
+	$(call timing_view,jacana_pfn,SS)
+
+$(TOP)/jacana_pfn_ff.lib: $(call stamps,flow/jacana_pfn/timing_view.tcl $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(TOP_VIEWS))
+	$(call timing_view,jacana_pfn,FF)
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+
+# The views that the SoC takes, in build/handoff. The IR maps and power
+# figures come from the whole sign-off runs, which make signoff makes, and
+# are copied only where those runs exist.
+HANDOFF := build/handoff
+
+handoff: $(TOP)/final.gds $(TOP)/jacana_pfn.lef $(TOP)/jacana_pfn_ss.lib $(TOP)/jacana_pfn_ff.lib \
+         $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/signoff
+	cp $(TOP)/final.gds $(HANDOFF)/jacana_pfn.gds
+	cp $(TOP)/jacana_pfn.lef $(TOP)/jacana_pfn_ss.lib $(TOP)/jacana_pfn_ff.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/jacana_pfn.v
+	cp $(SLICE)/final.v $(HANDOFF)/pfn_slice.v
+	cp $(TOP)/final.spef $(HANDOFF)/jacana_pfn.spef
+	cp $(SLICE)/final.spef $(HANDOFF)/pfn_slice.spef
+	cp $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib $(HANDOFF)/
+	cp constraints/jacana_pfn/*.sdc $(HANDOFF)/constraints/
+	for level in pfn_slice jacana_pfn; do \
+	  if [ -f build/signoff/$$level/report.json ]; then \
+	    mkdir -p $(HANDOFF)/signoff/$$level && \
+	    cp build/signoff/$$level/report.json $(HANDOFF)/signoff/$$level/ && \
+	    cp -r build/signoff/$$level/ir $(HANDOFF)/signoff/$$level/ && \
+	    cp build/signoff/$$level/power/instances.tsv $(HANDOFF)/signoff/$$level/ 2>/dev/null || true; \
+	  fi; \
+	done
+	ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------------------
 # Both levels

@@ -9,7 +9,7 @@ Integration Notes
 1 Design
 ========
 
-``jacana_pfn`` is a hard macro of about 880 x 374 um that encodes lidar
+``jacana_pfn`` is a hard macro of 896.256 x 373.140 um that encodes lidar
 pillars into a bird's-eye-view canvas. It takes points from the voxelizer on a
 128-bit AXI4-Stream on its west edge and sends canvas cells to the NPU on a
 512-bit AXI4-Stream on its east edge. A TAP on its own clock runs memory BIST
@@ -20,11 +20,11 @@ Specification.
 2 Hand-off views
 ================
 
-The hand-off views are listed in the table below. The flow reaches placement
-at both levels so far, so only the slice's LEF and Liberty views and the
-placed netlists exist yet (``make place``, in ``build/pfn_slice/`` and
-``build/jacana_pfn/``). The GDS, SPEF and the top's own views follow from the
-routed flow, which will write all of them to ``build/handoff/``.
+The hand-off views are listed in the table below. ``make handoff`` builds
+them from the routed flow and collects them in ``build/handoff/``, with the
+constraints of every mode. Where the whole sign-off runs of ``make signoff``
+exist, their reports, the static IR maps of each supply (``ir/``) and the
+power of each instance over the workload's peak window are copied too.
 
 ===========  ============================================================  ================================
 View         Contents                                                      File
@@ -32,10 +32,18 @@ View         Contents                                                      File
 GDS          ``jacana_pfn`` with the eight slices merged                   ``jacana_pfn.gds``
 LEF          Abstract of ``jacana_pfn``: outline, pins, obstructions       ``jacana_pfn.lef``
 Liberty      Timing model of ``jacana_pfn``, one per corner (SS, FF)       ``jacana_pfn_<corner>.lib``
-Netlist      Final Verilog netlist of ``jacana_pfn`` and ``pfn_slice``     ``jacana_pfn.v``
+LEF          Abstract of ``pfn_slice``                                     ``pfn_slice.lef``
+Liberty      Timing model of ``pfn_slice`` (SS, TT, FF)                    ``pfn_slice_<corner>.lib``
+Netlist      Final Verilog netlists of ``jacana_pfn`` and ``pfn_slice``    ``<level>.v``
 SPEF         Parasitics of ``jacana_pfn`` and of ``pfn_slice``             ``<level>.spef``
-SDC          Constraints of ``jacana_pfn`` for each mode                   ``jacana_pfn_<mode>.sdc``
+SDC          Constraints of ``jacana_pfn`` for each mode                   ``constraints/<mode>.sdc``
+IR, power    Static IR maps and instance power of each level               ``signoff/<level>/``
 ===========  ============================================================  ================================
+
+Each timing model is written in a session with its one corner loaded, from
+constraints without the input driver, so that no arc counts the driver and
+the fast view keeps the fast clock-to-output. The power and IR figures rest
+on the abstract SRAM models, each counted at 4 mW, and are estimates.
 
 The modes are ``func`` (functional), ``shift`` (scan shift) and ``bist``
 (memory BIST at speed). The SS corner is 0.63 V and 100 C.

@@ -6,7 +6,11 @@
 # Drivers and loads
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The SoC's timing views are written without the driver, which would
+# otherwise be counted into every arc of the view (timing_view = 1 then).
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------------------

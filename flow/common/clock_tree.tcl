@@ -11,15 +11,15 @@ set clock_max_skew    20
 set macro_clock_lead  30
 
 # Repair aims, in ps. Hold keeps a few ps for the flat timing of the
-# hierarchy, which reads hold inside a block a little worse than alone.
-set setup_margin 5
-set hold_margin  8
-
-# On extracted wires the aims are those of sign-off, with a little held for
-# the fill and the differences between the router's and sign-off's
-# extraction.
-set routed_setup_margin 3
-set routed_hold_margin  5
+# hierarchy, which reads hold inside a block a little worse than alone. On
+# extracted wires the aims are those of sign-off, with a little held for the
+# fill and the differences between the router's and sign-off's extraction.
+# A level's settings may set its own.
+foreach {name value} {setup_margin 5 hold_margin 8 routed_setup_margin 3 routed_hold_margin 5} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Scan ports
@@ -30,14 +30,21 @@ set routed_hold_margin  5
 # flow gives their paths three functional periods, which leaves less inside
 # each level than shift does (slice 1.68 against 1.75 ns, top 1.79 against
 # 2.5 ns), so setup repair still keeps their buffer trees short. Hold stays
-# at the launching edge.
-proc relax_scan_paths {} {
-  set inputs  [get_ports {scan_en scan_in*}]
-  set outputs [get_ports scan_out*]
+# at the launching edge. The sign-off shift mode, at its own period, is the
+# check of these paths, and this only steers the repair.
+#
+# The top keeps scan_out at one period (outputs 0): the last flip-flop of
+# each slice chain toggles in functional operation too, and the path from it
+# across the top to the south edge is timed against the functional clock in
+# every mode, which flat timing of the first routed top missed by 34 ps.
+proc relax_scan_paths {{outputs 1}} {
+  set inputs [get_ports {scan_en scan_in*}]
   set_multicycle_path 3 -setup -from $inputs
   set_multicycle_path 2 -hold  -from $inputs
-  set_multicycle_path 3 -setup -to   $outputs
-  set_multicycle_path 2 -hold  -to   $outputs
+  if {$outputs} {
+    set_multicycle_path 3 -setup -to [get_ports scan_out*]
+    set_multicycle_path 2 -hold  -to [get_ports scan_out*]
+  }
 }
 
 # ---------------------------------------------------------------------------

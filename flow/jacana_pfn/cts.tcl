@@ -11,7 +11,7 @@ source flow/common/clock_tree.tcl
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_top_wire_rc
-relax_scan_paths
+relax_scan_paths 0
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -29,7 +29,7 @@ source tools/hooks/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-relax_scan_paths
+relax_scan_paths 0
 
 estimate_parasitics -placement
 report_tree_arrivals $build_dir/reports/cts_clock.txt

@@ -10,7 +10,7 @@ source flow/common/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-relax_scan_paths
+relax_scan_paths 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform/rcx_patterns.rules
 

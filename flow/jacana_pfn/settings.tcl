@@ -55,3 +55,14 @@ set scan_first_chain 32
 # and the slice's layout for the GDS
 set block_lib_pattern build/pfn_slice/pfn_slice_%s.lib
 set block_gds         build/pfn_slice/final.gds
+
+# ---------------------------------------------------------------------------
+# Repair aims
+# ---------------------------------------------------------------------------
+
+# Flat timing counts port budgets from the mean clock arrival of the slices'
+# registers too, which lie about 25 ps before the top's, so the top's own
+# port paths read about 10 ps worse flat than alone. The top aims that much
+# higher on setup, in ps.
+set setup_margin        15
+set routed_setup_margin 13

@@ -903,9 +903,29 @@ Point stream ports                    Input and output delay 40% of ``clk``     
 Canvas stream ports                   Input and output delay 65% of ``clk``               sign-off timing
 Test ports                            50% of their clock                                  sign-off timing
 SLVT cells                            At most 32% of cells                                own script
-Slice utilization                     62%                                                 floorplan check
-Plain channels                        At most 12 um                                       floorplan check
+Slice utilization                     62%                                                 own script
+Plain channels                        At most 12 um                                       own script
+Flat timing across the hierarchy      No negative slack, every mode, SS and FF            own script
 Static IR drop                        3% per rail at 1.25 times peak power (0.6% slice,   sign-off IR
                                       1.8% top at peak)
 Sign-off                              Both levels pass with the IR limits above           sign-off command
 ====================================  ==================================================  ====================
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit ca4eb4d, whose last change made the registered
+ready the last select of the canvas data. After it the whole sign-off of
+the slice passes, and the reports of the routed top call for no RTL change.
+Later RTL changes need a reason from a report, a review or a failing test,
+given in their commit message.
+
+The outlines, which join the targets as a goal on the die area, are given
+in the table below.
+
+==============  ========================  ============  =========================
+Level           Outline                   Area          Utilization
+==============  ========================  ============  =========================
+``pfn_slice``   218.16 x 155.52 um        33,928 um2    62.0% (cells and SRAMs)
+``jacana_pfn``  896.256 x 373.140 um      334,430 um2   86% (slices and cells)
+==============  ========================  ============  =========================

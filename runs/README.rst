@@ -34,6 +34,8 @@ r07   1bb44f2       pfn_slice   routed      +27.3      0            +8.7    0   
 r07   pre 2ab90b3   jacana_pfn  routed      -30.4      -0.6         +7.2    0         101    --
 r08   4a2aacd       pfn_slice   routed      +25.3      0            +8.0    0         0      21,160
 r08   4a2aacd       jacana_pfn  routed      +4.4       0            +9.2    0         0      --
+r09   43b8a79       pfn_slice   routed      +17.4      0            +8.3    0         0      21,134
+r09   f33958d       jacana_pfn  routed      +14.8      0            +7.6    0         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 From r07 on, the routed figures are the router's own extraction after the
@@ -47,7 +49,26 @@ slices at the top. In r03 the slice's die was 203.472 x 155.52 um (31,644
 um2), so 19,831 um2 was 62.8% utilization; in r05 it is 33,324 um2 at 62.4%.
 The top's die is 838.656 x 368.280 um in r03.
 
-2 Bench runs
+2 Sign-off runs
+===============
+
+The table gives each whole run of the sign-off command on a routed level,
+with the checks that failed. Records s01_slice_signoff.rst and
+t01_top_signoff.rst give the reports' lines and what followed. Run s04 is
+the recorded run in signoff.csv.
+
+====  ==========  ==========  ===========  ==========  ====================================================
+Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks
+====  ==========  ==========  ===========  ==========  ====================================================
+s01   1bb44f2     pfn_slice   +31.1        +8.0        structure, electrical, drc, ir (7.41%), gatesim
+s02   2ab90b3     pfn_slice   +31.1        +8.0        ir (0.668%), gatesim
+s03   43b8a79     pfn_slice   +19.1        +8.4        none but the record
+s04   f35d25b     pfn_slice   +19.1        +8.4        none: SIGNOFF PASS
+t01   4a2aacd     jacana_pfn  -76.6        --          slack (scan inputs to slices); ended out of memory
+t02   f35d25b     jacana_pfn  met          -0.8        slack (hold at FF), routing; unfinished
+====  ==========  ==========  ===========  ==========  ====================================================
+
+3 Bench runs
 ============
 
 The table gives the sustained workload's throughput figure. Run b07 is the
@@ -67,7 +88,7 @@ b06   f7a215d     +test=workload       rotation with room, 16 beats    2550
 b07   e419b7b     all twelve runs      none                            2550
 ====  ==========  ===================  ==============================  ==================
 
-3 Mutant runs
+4 Mutant runs
 =============
 
 The table gives the sign-off command's mutant check at each level (bars: 85%
@@ -91,7 +112,7 @@ in every functional run), and, at ``COLUMNS`` = 32, the MAC array's
 sub-cycle flag. The slice's point-buffer busy term is hidden at the top's
 ports because the configuration barrier also waits for every credit.
 
-4 Records
+5 Records
 =========
 
 * r01_first_synthesis.rst: cell count by unit at the first synthesis.
@@ -101,3 +122,9 @@ ports because the configuration barrier also waits for every credit.
   near the placed aim, and the estimate change of r06.
 * c01_own_checks.rst: the project's own checks and bench additions, each
   seen to fail on a bad input.
+* r07_first_route.rst: the first clock trees and routes of both levels, the
+  SRAM clock feeds, the SRAM joint and the slice abstract at the top.
+* s01_slice_signoff.rst: the first whole sign-off runs of the slice, with
+  the grid, port-buffer and gate-level fixes that followed.
+* t01_top_signoff.rst: the whole sign-off runs of the top and its flat
+  timing, with the constraint and flow changes that followed.

@@ -108,7 +108,7 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLI
     $(call stamps,flow/pfn_slice/finish.tcl $(SLICE)/7_2_route.odb $(SLICE_FLOW) $(LATE_FLOW))
 	$(call run_stage,pfn_slice,finish)
 
-$(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl $(SLICE)/final.odb $(SLICE_FLOW))
+$(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl scripts/abstract_pins.py $(SLICE)/final.odb $(SLICE_FLOW))
 	$(call run_stage,pfn_slice,abstract)
 
 $(SLICE)/pfn_slice_ss.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_FLOW))

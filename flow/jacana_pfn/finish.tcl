@@ -10,9 +10,15 @@ source flow/common/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-relax_scan_paths 0
+relax_top_scan_paths
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform/rcx_patterns.rules
+
+# The port budgets' reference register is picked again on extracted wires
+# (see cts.tcl), before the repair and again for the reports
+extract_parasitics -ext_model_file $rules
+read_sdc $::env(FLOW_SDC)
+relax_top_scan_paths
 
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
@@ -39,6 +45,9 @@ detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt
 
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_sdc $::env(FLOW_SDC)
+relax_top_scan_paths
 read_spef $build_dir/final.spef
 
 report_paths $build_dir/reports/final_paths.txt 30

@@ -10,7 +10,7 @@ source flow/common/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-relax_scan_paths 0
+relax_top_scan_paths
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_top_wire_rc
 file mkdir $build_dir/reports
@@ -26,6 +26,11 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 
+# The port budgets' reference register is picked again on the routed
+# estimate of the wires (see cts.tcl)
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+relax_top_scan_paths
 estimate_parasitics -global_routing
 report_paths $build_dir/reports/grt_paths.txt 30
 

@@ -51,6 +51,22 @@ proc set_top_wire_rc {} {
 set scan_chains      4
 set scan_first_chain 32
 
+# The flow gives scan_en, and the scan inputs that pass through to the
+# slices' chains, three periods (relax_scan_paths in clock_tree.tcl), and
+# keeps scan_out at one. The scan inputs of the top's own chains keep one
+# period too: sign-off times a scan flip-flop's scan input in every mode,
+# whatever its enable holds, and the first flip-flop of a chain may stand
+# far from its port.
+proc relax_top_scan_paths {} {
+  global scan_chains scan_first_chain
+  set inputs [get_ports scan_en]
+  for {set chain 0} {$chain < $scan_first_chain} {incr chain} {
+    lappend inputs [get_ports "scan_in\\\[$chain\\\]"]
+  }
+  set_multicycle_path 3 -setup -from $inputs
+  set_multicycle_path 2 -hold  -from $inputs
+}
+
 # Slice timing views of each corner, for the stages from the clock tree on,
 # and the slice's layout for the GDS
 set block_lib_pattern build/pfn_slice/pfn_slice_%s.lib
@@ -66,3 +82,9 @@ set block_gds         build/pfn_slice/final.gds
 # higher on setup, in ps.
 set setup_margin        15
 set routed_setup_margin 13
+
+# The first whole sign-off of the top read hold at the cv_tready port 8 ps
+# worse than the finish stage did. The stages now pick the port budgets'
+# reference register on estimated or extracted wires, as sign-off does, and
+# the routed hold aim keeps 5 ps above the default for the rest.
+set routed_hold_margin  10

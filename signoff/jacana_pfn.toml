@@ -119,10 +119,9 @@ workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
-# Every SRAM counts at its active power through the peak window, as the
-# abstract models carry none of their own
-macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeram_256x64  = 4.0
+# The SRAMs stand inside the slices, not in the top's layout: each slice
+# counts with the power of its own sign-off run, in which every SRAM counts
+# at 4 mW through the peak window.
 sources.VDD = [
   ["M9", 44.928, 30.570], ["M9", 44.928, 36.570], ["M9", 44.928, 42.570], ["M9", 44.928, 130.570],
   ["M9", 44.928, 136.570], ["M9", 44.928, 142.570], ["M9", 44.928, 230.570], ["M9", 44.928, 236.570],

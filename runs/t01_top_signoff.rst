@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================
-T01 and T02 Top sign-off, flat timing
+T01 to T03 Top sign-off, flat timing
 ======================================
 
 1 Run t01
@@ -78,3 +78,44 @@ wires meet the slices' pin edge; the router's own check did not report
 them. DRC, power, IR, mutants and the level check had not finished when
 the work stopped, and the run is not recorded. Both failures and the
 unfinished checks stand in signoff/pending.
+
+4 Changes after run t02, and run t03
+====================================
+
+The end-of-line markers came from the slice abstract, which kept the
+slice's own wire over each pin as an obstruction: the top's wire ended on
+an obstruction of the same layer. scripts/abstract_pins.py now moves metal
+on a pin's layer that touches the pin into the pin (526 repeats of a pin
+dropped, 162 shapes added). The router's rule check over the first slice's
+south edge of the routed r09 top read 434 markers with the old abstract and
+none with the new one. The slice's layout and GDS are unchanged.
+
+The hold miss came from the port budgets' reference register. The flow read
+the SDC before any wire was estimated, so at_mean_arrival picked its
+register on cell delays alone, while sign-off picks it on extracted wires.
+The top's late stages now read the SDC once the wires are estimated or
+extracted. With that register, the egress's ready_lane_q registers, at the
+far end of the tree, were clocked about 45 ps after it, and their cv_tdata
+outputs missed setup by 3.5 ps in the flow. They now leave the tree before
+it is built and each gets a buffer from an ungated tree net 35 ps ahead of
+the mean. A first sign-off slack check of that layout also failed setup
+from scan_in[33] to the first flip-flop of one of the top's own chains
+(-61 ps): sign-off times a scan input in every mode, so the flow now keeps
+one period on the top's own scan inputs. Power and IR had stopped in t02 on
+the SRAM power entry, which belongs to the slices' own runs and is gone
+from the top's configuration.
+
+Run t03 (commit bb54389, flow run r10, 8 threads, DRC left out, with
+--record) passed lock, size, structure, placement, design, grid,
+equivalence, crossings, parasitics, electrical, corners, slack (setup +3.0
+ps, hold +7.5 ps), the RTL check, LVS, macros, the bench, coverage, the
+timing checks of the constraints and power, in that order. It had not
+finished the gate-level runs, mutants, routing, IR and the level check when
+the work stopped, so it is not recorded.
+
+Flat timing of r10 reads -19.2 ps (TNS -1.75 ns) at SS, on the egress
+outputs from u_egress/lane_sel_q, and +5.9 ps of hold. The top's reference
+register now lies at the top's own mean on real wires, so these outputs
+have the 3 ps that sign-off reads alone, less the 22 ps by which the mean
+over all registers, the slices' among them, lies earlier.
+

@@ -109,9 +109,18 @@ Run t03 (commit bb54389, flow run r10, 8 threads, DRC left out, with
 --record) passed lock, size, structure, placement, design, grid,
 equivalence, crossings, parasitics, electrical, corners, slack (setup +3.0
 ps, hold +7.5 ps), the RTL check, LVS, macros, the bench, coverage, the
-timing checks of the constraints and power, in that order. It had not
-finished the gate-level runs, mutants, routing, IR and the level check when
-the work stopped, so it is not recorded.
+timing checks of the constraints and power, in that order, and failed the
+static drop::
+
+   fail drop/VDD: 7.4569 % (at most 1.8), 52.2 mV at u_slice_7 (784.196, 95.452)
+   fail drop/VSS: 7.6163 % (at most 1.8), 53.3 mV at u_slice_3 (336.069, 95.011)
+
+The worst points lie inside the slices, whose own run reads 0.461% from
+feed points on their M6 straps. The top's macro grid over the slices only
+places vias from their M6 straps to the top's M7; how much M7 and M8 reach
+over the slices is the next thing to read in the drop map. The run had not
+finished the gate-level runs, mutants, routing and the level check when the
+work stopped, so it is not recorded.
 
 Flat timing of r10 reads -19.2 ps (TNS -1.75 ns) at SS, on the egress
 outputs from u_egress/lane_sel_q, and +5.9 ps of hold. The top's reference

@@ -240,9 +240,11 @@ images: $(SLICE)/final.def $(TOP)/final.def
 	PICTURE_WIDTH=1000 PICTURE_FILE=doc/images/jacana_pfn_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/jacana_pfn/picture.tcl > $(TOP)/logs/images.log 2>&1 || $(call log_tail,$(TOP)/logs/images.log)
 
-check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def $(TOP)/scan_chains.txt $(SLICE)/pfn_slice.lef
+check-floorplan: $(SLICE)/placed.def $(SLICE)/scan_chains.txt $(TOP)/placed.def $(TOP)/scan_chains.txt $(SLICE)/pfn_slice.lef \
+                 $(TOP)/3_1_pdn.odb
 	CHECK_LEVEL=pfn_slice  CHECK_DEF=$(SLICE)/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=jacana_pfn CHECK_DEF=$(TOP)/placed.def   openroad -no_init -exit scripts/check_floorplan.tcl
+	python3 scripts/check_bumps.py signoff/jacana_pfn.toml $(TOP)/bump_sources.toml
 
 # Negative routed slack and router markers pass only while signoff/pending
 # lists them

@@ -14,20 +14,22 @@ set_top_wire_rc
 relax_top_scan_paths
 
 # ---------------------------------------------------------------------------
-# Early clock for the egress ready registers
+# Early clock for the egress port registers
 # ---------------------------------------------------------------------------
 
-# The egress registers the canvas stream's ready once for each group of 32
-# data bits (ready_lane_q), and that register selects between the two data
-# words at cv_tdata. They sit at the east edge, at the far end of the tree,
-# which clocks them about 45 ps after the port budgets' reference register
-# at both corners. Both of their port paths want them earlier: the select
-# reaches cv_tdata sooner, and cv_tready, whose hold budget is zero, is
-# captured sooner. Their only other load is the next scan flip-flop, whose
-# hold the repair below covers. They come off the clock before the tree is
+# The egress registers that drive the canvas stream's outputs sit at the
+# east edge, at the far end of the tree, which clocks them about 20 ps after
+# the registers' mean. ready_lane_q (the ready registered once for each group
+# of 32 data bits) selects between the two data words at cv_tdata, lane_sel_q
+# steers the words' lanes, and ready_port_q, valid_q, first_q and last_q give
+# cv_tvalid, cv_tlast and cv_tuser. The outputs want these registers early,
+# and cv_tready, which ready_lane_q and ready_port_q capture, wants them near
+# the mean: its hold budget is zero, so a late capture costs hold buffers,
+# and an early one costs setup. They come off the clock before the tree is
 # built, and each gets a buffer of its own from an ungated tree net, aimed
-# at egress_clock_lead ps ahead of the registers' mean.
-set egress_clock_lead   35
+# at egress_clock_lead ps ahead of the registers' mean. With all of them at
+# 35 ps ahead, cv_tready missed setup by 37 ps; at 10 ps both sides meet.
+set egress_clock_lead   10
 set egress_clock_buffer BUFx4_ASAP7_75t_SL
 
 proc detach_register_clocks {pattern} {
@@ -143,7 +145,7 @@ proc attach_register_clocks {pins lead buffer} {
   estimate_parasitics -placement
 }
 
-set egress_pins [detach_register_clocks {^u_egress\\?/ready_lane_q\\?\[}]
+set egress_pins [detach_register_clocks {^u_egress\\?/(ready_lane_q|lane_sel_q|ready_port_q|valid_q|first_q|last_q)(\\?\[|\$)}]
 
 # ---------------------------------------------------------------------------
 # Clock trees

@@ -26,6 +26,14 @@ relax_top_scan_paths
 
 source tools/hooks/routed_repair.tcl
 
+# The repair moves clock arrivals, and with them the register nearest the
+# mean, from which the port budgets count. The SDC is read again on fresh
+# wires and the repair runs once more against the register so picked.
+extract_parasitics -ext_model_file $rules
+read_sdc $::env(FLOW_SDC)
+relax_top_scan_paths
+source tools/hooks/routed_repair.tcl
+
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------

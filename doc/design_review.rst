@@ -18,7 +18,8 @@ case were kept. Rows R1 to R11 come from that review. A second review of the
 plan with those fixes in place found S1 to S6. S7 was found by the
 testbench's sustained workload run, not by reading, and changes the plan's
 default piece threshold. S8 comes from the same run and was then reviewed by
-reading together with S9, which that review found. A later change to the architecture is reviewed in
+reading together with S9, which that review found. S10 was found by the
+top's first static IR run. A later change to the architecture is reviewed in
 the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
@@ -234,4 +235,15 @@ table below.
      - Room means 20 free entries: 17 for a chunk, one for a tile close and
        two for the flags' age.
      - workload
-
+   * - S10
+     - The plan's top mesh had 1.6 um M8 and M9 straps, a pair every 25 um,
+       and three feed points on one strap a bump. Each net then held 6% of
+       both layers, and a bump's 17 mA spread through it with a drop of
+       about 40 mV. Sign-off run t03 read 7.5% (VDD) and 7.6% (VSS) against
+       the top's 1.8%.
+     - Serious
+     - Straps of 1.9 um alternate every 3.125 um on M8 and M9, the bump array
+       fills the outline (18 by 8), every pad feeds both straps of its net
+       beneath it, M7 pairs over the slices stand every 2.8 um, and the
+       spine's M5 pairs every 5.4 um.
+     - sign-off run t04, ir

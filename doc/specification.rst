@@ -758,6 +758,37 @@ Along a rail the drop grows with the square of the strap spacing, and at a
 pitch of 10.8 um a run of clock buffers beside an SRAM halo, fed from one
 side, dropped 52 mV.
 
+The top's grid is sized by the mesh. At the peak window each bump carries
+about 17 mA, and a mesh of sheet resistance R spreads it with a drop of about
+I R / 2 pi ln(r / r0), where r is half the spacing of one net's bumps and r0
+the reach of the pad. M8 and M9 have 0.4 ohm per square, so a mesh with 6% of
+each layer for each net drops about 40 mV. The top's first grid was such a
+mesh, and sign-off run t03 read 7.5% on it. The straps are therefore as wide
+as the kit allows (2 um) less a margin, and they alternate every 3.125 um, so
+that each net holds 30% of both layers and every pad lies over two straps of
+its own net. The bump array takes as many 50 um steps as fit with each 16 um
+pad 2 um inside the die, which gives 18 by 8 bumps on the present outline.
+
+The slices' current leaves each slice along the centres and ends of its M6
+straps, where the sign-off model draws it, and reaches the mesh over M7. Over
+the slices, where the top routes only the few wires that cross a slice row,
+M7 pairs stand every 2.8 um and one pair straddles each slice's centre line.
+In the spine an M7 pair every 11.2 um keeps the same line, and M5 pairs every
+5.4 um keep the rails short beside the egress drivers. The layers of the top's
+grid are given in the table below.
+
+=====  ==========  ============  ===============  ==============================
+Layer  Width (um)  Pitch (um)    Share of tracks  Extent
+=====  ==========  ============  ===============  ==============================
+M1/M2  0.018       rows          rails            spine rows
+M5     0.12        5.4 a pair    4%               spine
+M6     0.288       10.8 a pair   5%               spine
+M7     0.62        11.2 a pair   11%              spine
+M7     0.544       2.8 a pair    39%              over each slice and its halo
+M8     1.9         6.0 a pair    63%              whole outline
+M9     1.9         6.25 a pair   61%              whole outline
+=====  ==========  ============  ===============  ==============================
+
 Static IR drop must stay within 3% per rail at 1.25 times the peak power. The
 drops of the two levels add, so the limit is split between them at the peak
 window itself. The slice may drop 0.6% and the top 1.8%, which come to 3.0%

@@ -37,6 +37,7 @@ r08   4a2aacd       jacana_pfn  routed      +4.4       0            +9.2    0   
 r09   43b8a79       pfn_slice   routed      +17.4      0            +8.3    0         0      21,134
 r09   f33958d       jacana_pfn  routed      +14.8      0            +7.6    0         0      --
 r10   6ea1a2b       jacana_pfn  routed      +3.9       0            +7.5    4         0      --
+r11   e1a1d41       jacana_pfn  routed      +14.3      0            +10.5   6         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -44,6 +45,10 @@ results, and only its abstract changed; the top's reference register for
 port budgets is picked on estimated and extracted wires from r10 on, so its
 figures are not comparable with r09's. Run t03's setup and hold are those
 of its slack check.
+
+In r11 the top has the grid of review row S10 (record t01_top_signoff.rst,
+section 5), all its egress port registers clocked 10 ps ahead of the mean,
+and a second routed repair after the SDC is read again. The slice is r09's.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -73,7 +78,7 @@ s03   43b8a79     pfn_slice   +19.1        +8.4        none but the record
 s04   f35d25b     pfn_slice   +19.1        +8.4        none: SIGNOFF PASS
 t01   4a2aacd     jacana_pfn  -76.6        --          slack (scan inputs to slices); ended out of memory
 t02   f35d25b     jacana_pfn  met          -0.8        slack (hold at FF), routing; power and ir stopped; unfinished
-t03   bb54389     jacana_pfn  +3.0         +7.5        none among those finished; DRC left out; unfinished
+t03   bb54389     jacana_pfn  +3.0         +7.5        ir (7.62%); DRC left out; unfinished
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 3 Bench runs

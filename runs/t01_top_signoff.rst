@@ -128,3 +128,49 @@ register now lies at the top's own mean on real wires, so these outputs
 have the 3 ps that sign-off reads alone, less the 22 ps by which the mean
 over all registers, the slices' among them, lies earlier.
 
+
+5 Changes after run t03, and run t04
+====================================
+
+The drop map of t03 showed where the 52 mV went. The top's standard cells
+already dropped 20 mV on average and up to 48 mV at the east end of the
+spine, so most of the drop was in the mesh itself: M8 and M9 have 0.401 ohm
+per square in the kit, and straps of 1.6 um with a pair every 25 um held 6%
+of each layer for each net. The solver draws a slice's current at the
+midpoint and the two ends of each of its M6 supply straps, all tied
+together, so the whole slice current leaves along three lines across it.
+The cells beyond the last bump column and the rails 5.4 um from a spine
+strap added the rest.
+
+Each change was judged with the sign-off drop model on t03's layout, with
+the grid rebuilt and the router's wires left out (worst of VDD and VSS).
+The M7 pairs stand 11.2 um apart in the spine in the last row. Each row
+keeps the changes above it:
+
+==============================================================  =========
+Grid                                                            Drop
+==============================================================  =========
+t03's grid                                                      7.62%
+bumps filling the outline (18 x 8)                              6.28%
+M8/M9 straps of 1.8 um every 3.125 um                           2.82%
+M7 pairs every 5.6 um, straddling each slice's centre           2.37%
+every strap under a pad fed, five points 3 um apart             2.10%
+straps of 1.9 um, spine M5 pairs every 2.7 um                   1.59%
+M7 pairs 2.8 um apart over slices, M8 6.0 um, spine M5 5.4 um   1.40%
+==============================================================  =========
+
+Aligning M8 with the slices' supply straps made no gain and breaks the mesh
+at the slice edges, so it was not kept. The grid of review row S10 holds
+these changes with straps of 1.9 um (commit 784a7a1), and the same model on
+the routed layout of flow run r11 reads 1.22% (VDD) and 1.40% (VSS).
+
+The new straps changed the placement and the tree. The egress output
+registers ended 20 ps after the mean, and cv_tdata and cv_tvalid missed by
+21 ps; with all of them 35 ps ahead, cv_tready missed setup by 37 ps through
+the hold buffers that its zero hold budget had needed. All egress port
+registers now get their own buffers 10 ps ahead of the mean. The routed
+repair then closed (+1.7 ps), but it moved the register nearest the mean,
+and with the SDC read again the budgets counted from another register and
+setup read -8.6 ps. A second repair against that register ends flow run r11
+at setup +14.3 ps and hold +10.5 ps, with no router marker. A sign-off
+slack check of that layout read setup +7.4 ps and hold +10.1 ps.

@@ -775,15 +775,16 @@ the slices, where the top routes only the few wires that cross a slice row,
 M7 pairs stand every 2.8 um and one pair straddles each slice's centre line.
 In the spine an M7 pair every 11.2 um keeps the same line, and M5 pairs every
 5.4 um keep the rails short beside the egress drivers. The layers of the top's
-grid are given in the table below.
+grid are given in the table below, with the share of each layer's area that
+the straps of both nets take.
 
 =====  ==========  ============  ===============  ==============================
-Layer  Width (um)  Pitch (um)    Share of tracks  Extent
+Layer  Width (um)  Pitch (um)    Metal share      Extent
 =====  ==========  ============  ===============  ==============================
 M1/M2  0.018       rows          rails            spine rows
 M5     0.12        5.4 a pair    4%               spine
 M6     0.288       10.8 a pair   5%               spine
-M7     0.62        11.2 a pair   11%              spine
+M7     0.544       11.2 a pair   10%              spine
 M7     0.544       2.8 a pair    39%              over each slice and its halo
 M8     1.9         6.0 a pair    63%              whole outline
 M9     1.9         6.25 a pair   61%              whole outline

@@ -72,14 +72,14 @@ proc strap_offset {first_bump} {
 #
 # Spine M5 pairs every 5.4 um keep the rails short beside the egress
 # drivers; at 10.8 um a cell row there dropped 15 mV. M7 in the spine, a
-# pair every 11.2 um, takes 11 % of the tracks, M5 4 % and M6 5 %.
+# pair every 11.2 um, holds 10 % of the M7 area, M5 4 % and M6 5 %.
 set slice_inst   [$block findInst u_slice_0]
 set slice_box    [$slice_inst getBBox]
 set slice_centre [expr {[ord::dbu_to_microns [$slice_box xMin]] + [ord::dbu_to_microns [$slice_box dx]] / 2}]
 set column_pitch [expr {$die_width / 4}]
 
-set m7_width       0.62
-set m7_gap         0.9
+set m7_width       0.544
+set m7_gap         0.8
 set m7_pitch       [expr {$column_pitch / 20}]
 set m7_slice_width 0.544
 set m7_slice_gap   0.8

@@ -52,9 +52,13 @@ proc detach_register_clocks {pattern} {
 # the tree buffer whose input it shares, and each register is measured after
 # joining and moved to an earlier or later feed by what it missed, twice at
 # most, keeping the feed that came nearest.
+# Feeds lie within 40 um of their register where any does: over longer
+# wires the buffer's delay was misjudged, and one register came out 79 ps
+# before the mean, where port registers may lie 35.7 ps from it.
 proc attach_register_clocks {pins lead buffer} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 40.0]
   set mean  [register_clock_mean]
   set taps  {}
   foreach inst [$block getInsts] {
@@ -87,7 +91,11 @@ proc attach_register_clocks {pins lead buffer} {
       set best_cost 1e12
       foreach tap $taps {
         lassign $tap net arrival x y
-        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y) + 3000.0 * abs($arrival - $aim)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set cost [expr {$distance + 3000.0 * abs($arrival - $aim)}]
+        if {$distance > $reach} {
+          set cost [expr {$cost + 1e9}]
+        }
         if {$cost < $best_cost} {
           lassign [list $net $arrival $x $y $cost] best best_arrival best_x best_y best_cost
         }

@@ -38,6 +38,8 @@ r09   43b8a79       pfn_slice   routed      +17.4      0            +8.3    0   
 r09   f33958d       jacana_pfn  routed      +14.8      0            +7.6    0         0      --
 r10   6ea1a2b       jacana_pfn  routed      +3.9       0            +7.5    4         0      --
 r11   e1a1d41       jacana_pfn  routed      +14.3      0            +10.5   6         0      --
+r12   b4269a4       jacana_pfn  routed      +9.2       0            +9.2    15        0      --
+r13   5c23772       jacana_pfn  routed      +13.4      0            +11.9   19        0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -49,6 +51,11 @@ of its slack check.
 In r11 the top has the grid of review row S10 (record t01_top_signoff.rst,
 section 5), all its egress port registers clocked 10 ps ahead of the mean,
 and a second routed repair after the SDC is read again. The slice is r09's.
+r12 narrows the spine's M7 straps to 0.544 um, a width of the kit's width
+table, and r13 keeps each egress port register's clock feed within 40 um
+of it (record t01_top_signoff.rst, section 5). Global routing of r11 to r13
+left 6 to 19 overflowed tracks of the full capacity, which detailed routing
+resolved without a marker.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -79,7 +86,14 @@ s04   f35d25b     pfn_slice   +19.1        +8.4        none: SIGNOFF PASS
 t01   4a2aacd     jacana_pfn  -76.6        --          slack (scan inputs to slices); ended out of memory
 t02   f35d25b     jacana_pfn  met          -0.8        slack (hold at FF), routing; power and ir stopped; unfinished
 t03   bb54389     jacana_pfn  +3.0         +7.5        ir (7.62%); DRC left out; unfinished
+t04   abe87d9     jacana_pfn  +7.4         +10.1       clocks (port skew 35.747 ps); DRC left out; stopped
+t05   b4269a4     jacana_pfn  +16.5        +9.9        none among 15 finished; DRC left out; stopped
 ====  ==========  ==========  ===========  ==========  ====================================================
+
+Runs t04 and t05 were stopped before they printed their figures, when a
+later flow run had replaced their layout. Their setup and hold are those of a
+slack check of the same layout (a byte-equal DEF), which their own slack
+checks passed.
 
 3 Bench runs
 ============

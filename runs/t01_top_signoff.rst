@@ -174,3 +174,32 @@ and with the SDC read again the budgets counted from another register and
 setup read -8.6 ps. A second repair against that register ends flow run r11
 at setup +14.3 ps and hold +10.5 ps, with no router marker. A sign-off
 slack check of that layout read setup +7.4 ps and hold +10.1 ps.
+
+Run t04 (commit abe87d9, flow run r11, 8 threads, DRC left out, with
+--record) passed the static drop, power, LVS, the gate-level runs, mutants
+and every other check it finished, and failed one::
+
+   fail port_skew/func/SS/clk: 0.035747 ns (at most 0.0357), u_egress/slot_data_1[109]$_DFF_P_/CLK at 0.4726, mean 0.4369; 4 of 1222 port registers over
+
+It was stopped during the routing check, when a reading of the new grid
+against the rule deck had found two faults of the grid itself. The spine's
+M7 straps were 0.62 um wide, which the M7 width table (0.032 to 0.544 um)
+does not allow and no check reads, and every V6 cut of the grid is a square
+cut under a wider M7 strap, which the deck's V6.M7.AUX.2 flagged in a small
+test layout of such a crossing (a V6 must span the width of its M7). The second fault is as old as the first grid.
+Flow run r12 (commit b4269a4) narrows the spine's M7 to 0.544 um. Straps of
+0.288 um joined through the kit's bar vias (M7_M6widePWR1p152) would clear
+V6.M7.AUX.2 too. On the drop model they read 1.42% and 1.60%, but the
+routed flow then left hold at cv_tready 1.0 ps short, which no repair pass
+took, so they wait for a later layout. In the same test layouts the
+deck's V7.M8.AUX.2 flagged every V7 on a horizontal M8 wire, which the top
+must have, so the top's DRC is expected to show that class whatever its
+grid. Neither class has been read from the top's own GDS.
+
+Run t05 (flow run r12) passed its first 15 checks, slack among them. It
+was stopped because the project's clock report of r12 read an egress port
+register 79 ps before the mean: its own clock buffer had been fed over a
+long wire whose delay the attach misjudged. Flow run r13 (commit 5c23772)
+keeps each feed within 40 um of its register. The clock report then reads
+34.0 ps against 35.7 ps, and the flow ends at setup +13.4 ps and hold +11.9
+ps, with flat timing at -9.5 ps (u_reset_sync_east/stage2 to cv_tvalid).

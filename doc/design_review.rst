@@ -246,4 +246,4 @@ table below.
        fills the outline (18 by 8), every pad feeds both straps of its net
        beneath it, M7 pairs over the slices stand every 2.8 um, and the
        spine's M5 pairs every 5.4 um.
-     - sign-off run t04, ir
+     - sign-off run t06, ir

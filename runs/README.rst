@@ -73,8 +73,8 @@ The top's die is 838.656 x 368.280 um in r03.
 
 The table gives each whole run of the sign-off command on a routed level,
 with the checks that failed. Records s01_slice_signoff.rst and
-t01_top_signoff.rst give the reports' lines and what followed. Run s04 is
-the recorded run in signoff.csv.
+t01_top_signoff.rst give the reports' lines and what followed. Runs s04
+and t06 are the recorded runs in signoff.csv.
 
 ====  ==========  ==========  ===========  ==========  ====================================================
 Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks
@@ -88,6 +88,7 @@ t02   f35d25b     jacana_pfn  met          -0.8        slack (hold at FF), routi
 t03   bb54389     jacana_pfn  +3.0         +7.5        ir (7.62%); DRC left out; unfinished
 t04   abe87d9     jacana_pfn  +7.4         +10.1       clocks (port skew 35.747 ps); DRC left out; stopped
 t05   b4269a4     jacana_pfn  +16.5        +9.9        none among 15 finished; DRC left out; stopped
+t06   5c23772     jacana_pfn  +12.9        +11.7       record (stale pending row); DRC left out
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a

@@ -203,3 +203,37 @@ long wire whose delay the attach misjudged. Flow run r13 (commit 5c23772)
 keeps each feed within 40 um of its register. The clock report then reads
 34.0 ps against 35.7 ps, and the flow ends at setup +13.4 ps and hold +11.9
 ps, with flat timing at -9.5 ps (u_reset_sync_east/stage2 to cv_tvalid).
+
+Run t06 (commit 5c23772, flow run r13, 8 threads, DRC left out, with
+--record) passed every check that it ran but its record, in 81 minutes, of
+which the routing check took 60. Its main figures are recorded in
+runs/signoff.csv::
+
+   PASS  slack        63 of 63 items passed, 568 s
+   PASS  clocks       24 of 24 items passed, 1339 s
+   PASS  ir           2 of 2 items passed, 1536 s
+   PASS  routing      6 of 6 items passed, 4869 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row jacana_pfn:record: remove the row
+
+The record check failed only because the run, by recording, cleared the
+pending row for it; the row is gone. The figures before and after are
+given in the table below.
+
+==========================  ===============  ===============
+Figure                      t03 (r10)        t06 (r13)
+==========================  ===============  ===============
+Static drop, worst net      7.62%            1.66% (11.6 mV)
+Setup slack                 +3.0 ps          +12.9 ps
+Hold slack                  +7.5 ps          +11.7 ps
+Port register skew          not reached      34.6 ps (35.7)
+Power                       875 mW           875.3 mW
+==========================  ===============  ===============
+
+The worst point of t06 is no longer in a slice (VSS 9.8 mV at u_slice_3)
+but among the egress cells at the east end of the spine (VSS 11.6 mV at
+882.1, 186.3 um; VDD 1.27%). The model read 9.3 mV there on r11's layout
+with the same spine M5 pitch of 5.4 um, and 7.2 mV with 2.7 um, so a denser
+M5 at the egress is the next step for margin: 1.66% leaves 0.14% of the
+top's 1.8%.

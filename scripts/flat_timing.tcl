@@ -40,8 +40,16 @@ set out_dir     $::env(MEASURE_DIR)
 set stage       $::env(MEASURE_STAGE)
 set sdc_dir     $::env(MEASURE_SDC_DIR)
 set modes       {func shift bist}
-set corners     {SS FF}
-set report_file $out_dir/flat_timing.rpt
+
+# One corner a session: with two corners loaded, the port budgets' reference
+# register is chosen for both at once and sits off the mean of each, which
+# is not the reference that sign-off times against.
+if {![info exists ::env(MEASURE_CORNER)] || $::env(MEASURE_CORNER) ni {SS FF}} {
+  puts "FAIL flat timing: MEASURE_CORNER must be SS or FF"
+  exit 1
+}
+set corners     [list $::env(MEASURE_CORNER)]
+set report_file $out_dir/flat_timing_$::env(MEASURE_CORNER).rpt
 
 # Routed views are timed with the built tree; estimated views of a placed
 # layout have none, so their clocks stay ideal unless MEASURE_CLOCK_TREE=1
@@ -53,7 +61,7 @@ if {[info exists ::env(MEASURE_CLOCK_TREE)]} {
 set keys {flat_wns_ps flat_whs_ps}
 file mkdir $out_dir
 foreach key $keys {
-  file delete $out_dir/$key.txt
+  file delete $out_dir/${key}_$::env(MEASURE_CORNER).txt
 }
 
 set lines {}
@@ -73,7 +81,7 @@ proc finish {status} {
 
 proc figure {key value} {
   global out_dir
-  set out [open $out_dir/$key.txt w]
+  set out [open $out_dir/${key}_$::env(MEASURE_CORNER).txt w]
   puts $out "$key $value"
   close $out
 }
@@ -252,6 +260,7 @@ figure flat_wns_ps [format %.1f $wns]
 figure flat_whs_ps [format %.1f $whs]
 
 say ""
-say [format "%s flat_wns_ps: %.1f ps" [expr {$wns >= 0 ? "PASS" : "FAIL"}] $wns]
-say [format "%s flat_whs_ps: %.1f ps" [expr {$whs >= 0 ? "PASS" : "FAIL"}] $whs]
+set corner $::env(MEASURE_CORNER)
+say [format "%s flat_wns_ps at %s: %.1f ps" [expr {$wns >= 0 ? "PASS" : "FAIL"}] $corner $wns]
+say [format "%s flat_whs_ps at %s: %.1f ps" [expr {$whs >= 0 ? "PASS" : "FAIL"}] $corner $whs]
 finish [expr {$wns >= 0 && $whs >= 0 ? 0 : 1}]

@@ -91,5 +91,11 @@ clock-report: $(MEASURE_EXPORTS)
 	$(call measure_run,clock_jacana_pfn,$(measure_env) MEASURE_LEVEL=jacana_pfn laypnr -exit scripts/clock_report.tcl) || status=1; \
 	exit $$status
 
+# One corner a session, then the worst of both
 flat-timing: $(MEASURE_EXPORTS)
-	$(call measure_run,flat_timing,$(measure_env) laypnr -exit scripts/flat_timing.tcl)
+	@status=0; \
+	for corner in SS FF; do \
+	  $(call measure_run,flat_timing_$$corner,$(measure_env) MEASURE_CORNER=$$corner laypnr -exit scripts/flat_timing.tcl) || status=1; \
+	done; \
+	python3 scripts/flat_summary.py $(MEASURE_DIR) || status=1; \
+	exit $$status

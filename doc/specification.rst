@@ -911,7 +911,9 @@ The following checks complete the verification.
 * A short four-state simulation, with ``tck`` stopped, checks that no control
   output is unknown after reset.
 * Setup and hold are checked flat across the hierarchy, since the top alone is
-  timed with the slices' Liberty views.
+  timed with the slices' Liberty views. Each corner is timed in a session of
+  its own, as sign-off does, because the port budgets' reference register is
+  chosen at the mean clock arrival of the corners loaded.
 * A floorplan check holds the placed design to utilization, keep-outs, pin
   edges, macro orientation, scan chains and routing layers, and a script
   measures the SLVT share.

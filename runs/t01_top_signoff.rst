@@ -237,3 +237,30 @@ but among the egress cells at the east end of the spine (VSS 11.6 mV at
 with the same spine M5 pitch of 5.4 um, and 7.2 mV with 2.7 um, so a denser
 M5 at the egress is the next step for margin: 1.66% leaves 0.14% of the
 top's 1.8%.
+
+6 Flat timing one corner a session
+==================================
+
+Flat timing of r13 read -9.5 ps at SS (TNS -483 ps), from
+u_reset_sync_east/stage2 through the reset gate to cv_tvalid. A report of
+that path with the SS corner alone loaded read +1.2 ps. The difference is
+the reference register of the port budgets. The SDC takes it at the mean
+clock arrival, and with SS and FF loaded in one session it picks the
+register that lies closest to the mean at both corners at once, which sits
+off the SS mean. Sign-off loads one corner a session. The flat check now
+does the same, running the timer once for each corner, and a short summary
+takes the worst figure of both. Its figures on the r13 views are given in
+the table below.
+
+======================  ======================  ======================
+Figure                  SS and FF together      One corner a session
+======================  ======================  ======================
+Setup, worst (SS)       -9.5 ps (TNS -483 ps)   +1.2 ps
+Hold, worst (FF)        +7.7 ps                 +8.3 ps
+Setup at FF             +87.9 ps                +96.7 ps
+Hold at SS              +25.6 ps                +25.6 ps
+======================  ======================  ======================
+
+The worst setup path is the same, and its slack of 1.2 ps is thin. The
+summary was seen to fail on a missing corner report, on an unreadable
+figure and on a negative one.

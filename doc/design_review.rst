@@ -19,8 +19,9 @@ plan with those fixes in place found S1 to S6. S7 was found by the
 testbench's sustained workload run, not by reading, and changes the plan's
 default piece threshold. S8 comes from the same run and was then reviewed by
 reading together with S9, which that review found. S10 was found by the
-top's first static IR run. A later change to the architecture is reviewed in
-the same way.
+top's first static IR run. A review of the plan's changed grid, top clocking
+and egress, with the requirements and the plan alone, found S11 to S14. A
+later change to the architecture is reviewed in the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
 the block or misses a target, and minor when it only misplaces a budget or a
@@ -242,8 +243,43 @@ table below.
        about 40 mV. Sign-off run t03 read 7.5% (VDD) and 7.6% (VSS) against
        the top's 1.8%.
      - Serious
-     - Straps of 1.9 um alternate every 3.125 um on M8 and M9, the bump array
+     - Straps of 1.9 um alternate every 3.125 um on M9 and every 3.0 um on
+       M8, the bump array
        fills the outline (18 by 8), every pad feeds both straps of its net
        beneath it, M7 pairs over the slices stand every 2.8 um, and the
        spine's M5 pairs every 5.4 um.
      - sign-off run t06, ir
+   * - S11
+     - The plan gave the slice's M5 and M6 straps as pairs every 5.4 um.
+       Scaled by the square of the spacing, its own figure of 52 mV at 10.8
+       um then gives about 13 mV beside an SRAM halo, against the slice's
+       share of 0.6% (3.8 mV).
+     - Serious
+     - No design change. The slice has M5 pairs every 2.7 um and M6 pairs
+       every 5.4 um, and the plan now says so. Sign-off run s04 reads
+       0.461% (3.2 mV) over the whole slice.
+     - sign-off run s04, ir
+   * - S12
+     - The plan gave both mesh layers an alternation of 3.125 um, while its
+       grid table gave M8 a pair every 6.0 um (3.0 um).
+     - Minor
+     - The plan gives 3.125 um for M9 and 3.0 um for M8, as built.
+     - flow run r13, grid stage
+   * - S13
+     - The plan's spreading formula gives 25 to 31 mV for the first mesh,
+       not the 40 mV it stated, and sign-off read about 47 mV. Scaled by the
+       same ratio, the new mesh alone could use most of the top's 1.8%.
+     - Minor
+     - The plan gives the pad's reach and the top's measured drop on the new
+       mesh (1.66%, 11.6 mV), which leaves 0.14% of the share.
+     - sign-off run t06, ir
+   * - S14
+     - The plan's egress section had ``cv_tready`` steering the flag
+       registers and ``cv_tvalid`` coming from a register, while the frozen
+       RTL first registers the ready and uses it as the last select of every
+       canvas output.
+     - Minor
+     - The plan describes the registered ready, the two copies of the
+       output state and the 2:1 output select, and section 11 budgets
+       ``cv_tready`` to its capture registers.
+     - sign-off slack, every mode; flat timing

@@ -329,16 +329,18 @@ deep as this credit loop, so a read can leave every cycle while
 the evictor and the credit takes 5 more to return, so the FIFO holds 19
 entries of 512 bits.
 
-Two output slots at the east edge drive ``cv_tdata``, ``cv_tlast`` and
-``cv_tuser`` through a multiplexer whose select is a register, and
-``cv_tvalid`` comes from a register. ``cv_tready`` arrives late (section 11),
-so it reaches only a few registers next to the pins: the slot flags, the port
-flags (``cv_tvalid``, ``cv_tlast``, ``cv_tuser``) and 16 copies of the output
-select, one for each group of 32 data bits.
-Both next states of these registers (beat leaves, beat stays) are formed from
-registers, and ``cv_tready`` only chooses between them. It never reaches the
-enables of the 512-bit registers. A slot freed by a transfer is refilled from the FIFO
-in the next cycle, from the registered flags.
+Two output slots at the east edge hold the words that the stream shows.
+``cv_tready`` arrives late (section 11), so it is first captured in a few
+registers next to the pins: one for the slot logic, one for the port flags
+and 16 copies for the data, one for each group of 32 bits. The output state
+(slot flags, output select, ``cv_tvalid``, ``cv_tlast`` and ``cv_tuser``) is
+kept twice, once as it stands if the shown beat left and once as it stands
+if it stayed. Both copies of the next state are formed from registers, and
+the registered ready chooses between them at the register inputs and, as
+the last select, at the ports. ``cv_tdata`` is thus a 2:1 choice between
+two slot multiplexers, and each flag a 2:1 choice between two registers.
+The ready never reaches the enables of the 512-bit registers. A slot freed
+by a transfer is refilled from the FIFO in the next cycle.
 
 6 Slice
 =======
@@ -751,22 +753,26 @@ spine, and the egress slots at the east end next to the canvas pins.
 Bumps at a 50 um pitch alternate VDD and VSS over the whole outline and feed
 an M8 and M9 mesh. M7 straps carry the supply down to each slice's M6 straps,
 which are the slice's supply pins. Inside the slice the grid is M1 and M2
-rails with M5 and M6 straps in pairs every 5.4 um, and the M5 straps over
-each SRAM connect to its M4 supply stripes. The straps take 7% of M5 and 14%
-of M6, so the 256-bit weight word and the slice buses keep their tracks.
-Along a rail the drop grows with the square of the strap spacing, and at a
-pitch of 10.8 um a run of clock buffers beside an SRAM halo, fed from one
-side, dropped 52 mV.
+rails with M5 pairs every 2.7 um and M6 pairs every 5.4 um, and the M5
+straps over each SRAM connect to its M4 supply stripes. The 0.12 um M5 and
+0.288 um M6 straps take 9% of M5 and 11% of M6, so the 256-bit weight word
+and the slice buses keep their tracks. Along a rail the drop grows with the
+square of the strap spacing. At a pitch of 10.8 um a run of clock buffers
+beside an SRAM halo, fed from one side, dropped 52 mV, and on the present
+grid the whole slice drops 0.461% (3.2 mV, sign-off run s04).
 
 The top's grid is sized by the mesh. At the peak window each bump carries
 about 17 mA, and a mesh of sheet resistance R spreads it with a drop of about
 I R / 2 pi ln(r / r0), where r is half the spacing of one net's bumps and r0
 the reach of the pad. M8 and M9 have 0.4 ohm per square, so a mesh with 6% of
 each layer for each net drops about 40 mV. The top's first grid was such a
-mesh, and sign-off run t03 read 7.5% on it. The straps are therefore as wide
-as the kit allows (2 um) less a margin, and they alternate every 3.125 um, so
-that each net holds 30% of both layers and every pad lies over two straps of
-its own net. The bump array takes as many 50 um steps as fit with each 16 um
+mesh, and sign-off run t03 read 7.5% (about 47 mV) on it, more than the
+formula gives with the pad's reach r0 = 8 um, partly because each pad then
+fed its strap at only three points. The straps are therefore as wide as the
+kit allows (2 um) less a margin. They alternate every 3.125 um on M9 and
+every 3.0 um on M8, so that each net holds about 30% of both layers and
+every pad lies over two M9 straps of its own net. On this mesh the top
+drops 1.66% (11.6 mV, sign-off run t06). The bump array takes as many 50 um steps as fit with each 16 um
 pad 2 um inside the die, which gives 18 by 8 bumps on the present outline.
 
 The slices' current leaves each slice along the centres and ends of its M6
@@ -817,7 +823,7 @@ Spine hop, one slice column (about 216 um)            one cycle
 Slice output register to 8-bit maximum to spine       714 ps         about 640 ps
 Top register to slice register                        714 ps         about 640 ps
 ``pt_*`` port to first or from last register (40%)    428 ps         about 370 ps
-``cv_tready`` to slot flags (65%)                     250 ps         about 200 ps
+``cv_tready`` to its capture registers (65%)          250 ps         about 200 ps
 Last register to ``cv_*`` outputs (65%)               250 ps         about 200 ps
 ``tap_*`` (50% of ``tck``)                            10 ns
 ``scan_*`` (50% of ``clk`` in each mode)              357 ps, or
@@ -961,5 +967,5 @@ in the table below.
 Level           Outline                   Area          Utilization
 ==============  ========================  ============  =========================
 ``pfn_slice``   218.16 x 155.52 um        33,928 um2    62.0% (cells and SRAMs)
-``jacana_pfn``  896.256 x 373.140 um      334,430 um2   86% (slices and cells)
+``jacana_pfn``  896.256 x 373.140 um      334,430 um2   86% (slices and routed cells)
 ==============  ========================  ============  =========================

@@ -53,14 +53,18 @@ section 5), all its egress port registers clocked 10 ps ahead of the mean,
 and a second routed repair after the SDC is read again. The slice is r09's.
 r12 narrows the spine's M7 straps to 0.544 um, a width of the kit's width
 table, and r13 keeps each egress port register's clock feed within 40 um
-of it (record t01_top_signoff.rst, section 5). Global routing of r11 to r13
-left 6 to 19 overflowed tracks of the full capacity, which detailed routing
-resolved without a marker.
+of it (record t01_top_signoff.rst, section 5). Global routing of r10 to r13
+ended with no overflow, but 4 to 19 tracks over the capacity that the layer
+adjustment leaves (30% held back on M2 and M3, 15% above), at the east end
+of the spine beside the canvas pins and in the ingress. Detailed routing
+finished there without a marker.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
-FF. Overflow is that of global routing against the full capacity, and DRC
-the router's markers after fill. The r07 top row is the last of three top
+FF. Overflow is that of global routing against the capacity that the
+layer adjustment leaves. Global routing accepts no overflow against the
+full capacity in this flow, so every routed run ended without one. DRC is
+the count of the router's markers after fill. The r07 top row is the last of three top
 routes recorded in r07_first_route.rst.
 
 Areas are the placed cell area with the SRAMs at the slice, and without the

@@ -78,7 +78,8 @@ The top's die is 838.656 x 368.280 um in r03.
 The table gives each whole run of the sign-off command on a routed level,
 with the checks that failed. Records s01_slice_signoff.rst and
 t01_top_signoff.rst give the reports' lines and what followed. Runs s04
-and t06 are the recorded runs in signoff.csv.
+and t08 are the recorded runs in signoff.csv (t08 wrote the same figures as
+t06). Runs t06 to t08 judge the same layout, flow run r13.
 
 ====  ==========  ==========  ===========  ==========  ====================================================
 Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks
@@ -93,6 +94,8 @@ t03   bb54389     jacana_pfn  +3.0         +7.5        ir (7.62%); DRC left out;
 t04   abe87d9     jacana_pfn  +7.4         +10.1       clocks (port skew 35.747 ps); DRC left out; stopped
 t05   b4269a4     jacana_pfn  +16.5        +9.9        none among 15 finished; DRC left out; stopped
 t06   5c23772     jacana_pfn  +12.9        +11.7       record (stale pending row); DRC left out
+t07   83036e7     jacana_pfn  --           --          drc alone: passed; its pending row stale
+t08   fb0dad3     jacana_pfn  +12.9        +11.7       none: SIGNOFF PASS
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a
@@ -159,4 +162,5 @@ ports because the configuration barrier also waits for every credit.
 * s01_slice_signoff.rst: the first whole sign-off runs of the slice, with
   the grid, port-buffer and gate-level fixes that followed.
 * t01_top_signoff.rst: the whole sign-off runs of the top and its flat
-  timing, with the constraint and flow changes that followed.
+  timing, with the constraint and flow changes that followed, up to the
+  top's SIGNOFF PASS in run t08.

@@ -264,3 +264,69 @@ Hold at SS              +25.6 ps                +25.6 ps
 The worst setup path is the same, and its slack of 1.2 ps is thin. The
 summary was seen to fail on a missing corner report, on an unreadable
 figure and on a negative one.
+
+7 Runs t07 and t08: DRC and the whole run
+=========================================
+
+Run t07 (commit 83036e7, the r13 layout of run t06, 14 threads, --only drc)
+ran the DRC check alone, on 684 of the die's 3,420 windows of 10 um, in 56
+minutes. It found no marker outside the rules that stock blocks break too,
+and failed only on the pending row for the top's DRC, which it made stale.
+Run t02, on 4 threads and with the slice abstract that section 4 replaced,
+had finished 67 windows in two hours. The cause of that pace was not looked
+into. A whole run can now hold the check.
+The V6.M7.AUX.2 and V7.M8.AUX.2 markers that the test layouts of section 5
+showed are among those rules, so they are counted and not judged, and the
+grid needs no change for them. The stock markers by rule are given in the
+table below.
+
+=============================  ============
+Rule                           Markers
+=============================  ============
+V7.M8.AUX.2                    755,281
+V4.M5.AUX.2                    115,870
+V6.M7.AUX.2                    113,457
+V5.M6.AUX.2                    51,681
+V2.M3.AUX.2                    50,227
+M1.S.2 (blank name)            36,220
+LIG.S.4-5                      35,323
+M4.S.5                         11,437
+M5.S.5                         2,208
+Seven others                   1,135
+=============================  ============
+
+The clips also hold markers of other rules (GCUT.AUX.1, M2.A.1, M4.W.5 and
+a few more) where a shape reaches into a clip's margin without the shapes
+that complete it. None of them lies in its window, where the check counts
+markers.
+
+Run t08 (commit fb0dad3, the same layout, 12 threads, with --record) is the
+first whole run of the top. It took 118 minutes and ended in SIGNOFF PASS::
+
+   PASS  slack        63 of 63 items passed, 686 s
+   PASS  clocks       24 of 24 items passed, 1229 s
+   PASS  ir           2 of 2 items passed, 1873 s
+   PASS  drc          3 of 3 items passed, 5776 s
+           note: the deck ran on 684 of the die's 3420 windows; --seed draws others
+           note: 1172839 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  routing      6 of 6 items passed, 6534 s
+   SIGNOFF PASS jacana_pfn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures are byte-equal to those of run t06 in runs/signoff.csv,
+and its margins are those of t06, as given in the table below.
+
+==========================  ================  =====================
+Figure                      Run t08           Limit
+==========================  ================  =====================
+Setup slack                 +12.9 ps          0 ps
+Hold slack                  +11.7 ps (FF)     0 ps
+Static drop, VSS            1.66% (11.6 mV)   1.8%
+Static drop, VDD            1.27% (8.9 mV)    1.8%
+Port register skew          34.6 ps           35.7 ps
+Clock slew                  33.3 ps (TT)      60 ps
+Power                       875.3 mW          none
+==========================  ================  =====================
+
+The thin margins are the static drop at the egress clock buffers at the
+east end of the spine and the port register skew. Neither was changed
+before this run.

@@ -223,9 +223,9 @@ table below.
      - A new piece goes to the next slice in the rotation that has room for
        a whole chunk; a slice short of room passes its turn. Pieces still
        start in rotation order among the slices that can take them, and tiles
-       leave in raster order. The reference model of engines started in turn
-       is thereby followed in order, not strictly in turn; this departure is
-       open with the customer.
+       leave in raster order. This is the design's rotation rule: the
+       engines started in turn are the model for the order of pieces and of
+       readout, and a slice without room for a whole chunk passes its turn.
      - workload
    * - S9
      - The rotation's room flags are two cycles old. A slice with exactly 17

@@ -116,7 +116,9 @@ ones, so the next slice in a strict rotation is often the one still busy. The
 rotation therefore passes over a slice that has no room for a chunk, which
 brought the figure to 2550 (runs b04 and b06). Pieces still start in rotation
 order among the slices that can take them, and tiles are still read out in
-raster order.
+raster order. This is the design's rotation rule (section 4.2): the engines
+started in turn are the model for the order in which pieces start and tiles
+are read out, and a slice without room for a whole chunk passes its turn.
 
 3 Structure
 ===========

@@ -92,7 +92,10 @@ $(SLICE)/4_1_global.odb: $(call stamps,flow/pfn_slice/global_place.tcl $(SLICE)/
 $(SLICE)/4_2_scan_stitch.odb $(SLICE)/scan_chains.txt &: $(call stamps,flow/pfn_slice/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/clock_source.tcl $(SLICE)/4_1_global.odb $(SLICE_FLOW))
 	$(call run_stage,pfn_slice,scan_stitch)
 
-$(SLICE)/5_place.odb $(SLICE)/placed.def $(SLICE)/placed.v &: $(call stamps,flow/pfn_slice/place.tcl flow/common/report_paths.tcl $(SLICE)/4_2_scan_stitch.odb $(SLICE_FLOW))
+$(SLICE)/4_3_spares.odb: $(call stamps,flow/pfn_slice/spares.tcl flow/common/spare_cells.tcl $(SLICE)/4_2_scan_stitch.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,spares)
+
+$(SLICE)/5_place.odb $(SLICE)/placed.def $(SLICE)/placed.v &: $(call stamps,flow/pfn_slice/place.tcl flow/common/report_paths.tcl $(SLICE)/4_3_spares.odb $(SLICE_FLOW))
 	$(call run_stage,pfn_slice,place)
 
 $(SLICE)/reports/place_func_paths.txt: $(call stamps,flow/pfn_slice/report_func.tcl flow/common/report_paths.tcl $(SLICE)/5_place.odb $(SLICE_FLOW))
@@ -155,7 +158,10 @@ $(TOP)/4_1_global.odb: $(call stamps,flow/jacana_pfn/global_place.tcl $(TOP)/3_2
 $(TOP)/4_2_scan_stitch.odb $(TOP)/scan_chains.txt &: $(call stamps,flow/jacana_pfn/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/clock_source.tcl $(TOP)/4_1_global.odb $(TOP_FLOW))
 	$(call run_stage,jacana_pfn,scan_stitch)
 
-$(TOP)/5_place.odb $(TOP)/placed.def $(TOP)/placed.v &: $(call stamps,flow/jacana_pfn/place.tcl flow/common/report_paths.tcl $(TOP)/4_2_scan_stitch.odb $(TOP_FLOW))
+$(TOP)/4_3_spares.odb: $(call stamps,flow/jacana_pfn/spares.tcl flow/common/spare_cells.tcl $(TOP)/4_2_scan_stitch.odb $(TOP_FLOW))
+	$(call run_stage,jacana_pfn,spares)
+
+$(TOP)/5_place.odb $(TOP)/placed.def $(TOP)/placed.v &: $(call stamps,flow/jacana_pfn/place.tcl flow/common/report_paths.tcl $(TOP)/4_3_spares.odb $(TOP_FLOW))
 	$(call run_stage,jacana_pfn,place)
 
 $(TOP)/reports/place_func_paths.txt $(TOP)/reports/place_func_interfaces.txt &: $(call stamps,flow/jacana_pfn/report_func.tcl flow/common/report_paths.tcl $(TOP)/5_place.odb $(TOP_FLOW))

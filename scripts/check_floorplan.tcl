@@ -380,6 +380,11 @@ guarded scan {
     if {$clock eq "NULL" || [clock_port $clock] ne "clk"} {
       continue
     }
+
+    # Spare flops stay off the chains until a change uses them
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[regexp {^SDFH} [$master getName]]} {
       dict set clk_flops [$inst getName] 0
     } elseif {[regexp {^DFFASRHQN} [$master getName]] && [regexp {reset_sync} [$inst getName]]} {
@@ -504,8 +509,54 @@ guarded layers {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Every spare input on a tie-low cell, except the flops' clock, which must
+# come from clk
+guarded spares {
+  set spares  0
+  set flops   0
+  set untied  {}
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr spares
+    if {[[$inst getMaster] isSequential]} {
+      incr flops
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [clock_port $clock] ne "clk"} {
+        lappend untied "$name/CLK"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "$name/[$mterm getName]"
+      }
+    }
+  }
+  item spares [expr {$spares > 0 && [llength $untied] == 0}] \
+    "$spares spare cells, $flops flops, [llength $untied] inputs not tied [lrange $untied 0 3]"
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 
-puts "$level: $failures of 7 items failed"
+puts "$level: $failures of 8 items failed"
 exit [expr {$failures > 0 ? 1 : 0}]

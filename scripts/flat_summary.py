@@ -48,6 +48,17 @@ def main():
         verdict = "PASS" if values[worst] >= 0 else "FAIL"
         status |= verdict == "FAIL"
         print(f"{verdict} {key}: {values[worst]:.1f} ps (at {worst})")
+
+    # The slices' mean register clock arrival against the top's, which has
+    # no limit and is only reported. Timing with ideal clocks has none.
+    offset = folder / "flat_arrival_offset_ps_SS.txt"
+    (folder / "flat_arrival_offset_ps.txt").unlink(missing_ok=True)
+    if offset.exists():
+        value = read_figure(folder, "flat_arrival_offset_ps", "SS")
+        (folder / "flat_arrival_offset_ps.txt").write_text(f"flat_arrival_offset_ps {value:.1f}\n")
+        print(f"INFO flat_arrival_offset_ps: {value:+.1f} ps (slices' registers minus the top's, at SS)")
+    else:
+        print("INFO flat_arrival_offset_ps: not measured (clocks ideal)")
     return status
 
 

@@ -58,7 +58,7 @@ if {[info exists ::env(MEASURE_CLOCK_TREE)]} {
   set clock_tree $::env(MEASURE_CLOCK_TREE)
 }
 
-set keys {flat_wns_ps flat_whs_ps}
+set keys {flat_wns_ps flat_whs_ps flat_arrival_offset_ps}
 file mkdir $out_dir
 foreach key $keys {
   file delete $out_dir/${key}_$::env(MEASURE_CORNER).txt
@@ -148,6 +148,36 @@ proc unannotated {} {
   return $missing
 }
 
+# Mean latest arrival at the clock pins of the top's registers and of the
+# slices' registers, SRAMs left out. The top's trunk is balanced so that
+# the two meet, and the port budgets count from the mean over both.
+proc register_arrivals {} {
+  set sums   {top 0.0 slices 0.0}
+  set counts {top 0 slices 0}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    set group [expr {[string match u_slice_* [get_full_name $cell]] ? "slices" : "top"}]
+    dict set sums   $group [expr {[dict get $sums $group] + [get_property $pin arrival_max_rise]}]
+    dict incr counts $group
+  }
+  foreach group {top slices} {
+    if {[dict get $counts $group] == 0} {
+      error "no $group register on clk"
+    }
+  }
+  set pin_sum 0.0
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == pfn_slice" *] -filter "name == clk"]
+  foreach pin $pins {
+    set pin_sum [expr {$pin_sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [list [expr {[dict get $sums top] / [dict get $counts top]}] [dict get $counts top] \
+               [expr {[dict get $sums slices] / [dict get $counts slices]}] [dict get $counts slices] \
+               [expr {$pin_sum / [llength $pins]}]]
+}
+
 proc path_line {end} {
   return [format "%9.1f  %s -> %s" [get_property $end slack] \
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
@@ -198,6 +228,10 @@ foreach mode $modes {
         error $text
       }
       say "note: $text"
+    }
+
+    if {$mode eq "func" && $clock_tree} {
+      set arrivals [register_arrivals]
     }
 
     set boundary [get_pins -of_objects $slices -filter "is_clock == 0"]
@@ -254,6 +288,16 @@ foreach row $results {
   say "    crossing [dict get $worst crossing_max_path]"
   say "    hold     [dict get $worst all_min_path]"
   say "    crossing [dict get $worst crossing_min_path]"
+}
+
+if {[info exists arrivals]} {
+  lassign $arrivals top_mean top_count slice_mean slice_count pin_mean
+  say ""
+  say "Mean clock arrival of clk at register clock pins, func"
+  say [format "  top     %8.1f ps over %d registers" $top_mean $top_count]
+  say [format "  slices  %8.1f ps over %d registers, %.1f ps at their clock pins" $slice_mean $slice_count $pin_mean]
+  say [format "  slices minus top %+.1f ps" [expr {$slice_mean - $top_mean}]]
+  figure flat_arrival_offset_ps [format %.1f [expr {$slice_mean - $top_mean}]]
 }
 
 figure flat_wns_ps [format %.1f $wns]

@@ -129,23 +129,95 @@ b07   e419b7b     all twelve runs      none                            2550
 The table gives the sign-off command's mutant check at each level (bars: 85%
 of 30 mutants over all modules, 70% of 20 in control logic).
 
-====  ==========  ==========  ==============  ============  ====================================
-Run   Commit      Level       All             Control       Change since the previous run
-====  ==========  ==========  ==============  ============  ====================================
-m01   a8f2c00     jacana_pfn  80% (24 of 30)  80%           first draw
-m02   a8f2c00     pfn_slice   pass            pass          first draw
-m03   aaf8afa     pfn_slice   83% (25 of 30)  90%           slice re-pipelined, new draw
-m04   46c6501     jacana_pfn  90% (27 of 30)  90%           requant sweep, pair maximum, counter
-m05   46c6501     pfn_slice   83% (25 of 30)  90%           as m04
-m06   c795173     pfn_slice   87% (26 of 30)  90%           configuration words before chunks
-====  ==========  ==========  ==============  ============  ====================================
+===  =============  ==========  ==============  =======  =====================================
+Run  Commit         Level       All             Control  Change since the previous run
+===  =============  ==========  ==============  =======  =====================================
+m01  a8f2c00        jacana_pfn  80% (24 of 30)  80%      first draw
+m02  a8f2c00        pfn_slice   pass            pass     first draw
+m03  aaf8afa        pfn_slice   83% (25 of 30)  90%      slice re-pipelined, new draw
+m04  46c6501        jacana_pfn  90% (27 of 30)  90%      requant sweep, pair maximum, counter
+m05  46c6501        pfn_slice   83% (25 of 30)  90%      as m04
+m06  c795173        pfn_slice   87% (26 of 30)  90%      configuration words before chunks
+m07  8c0f0b7        pfn_slice   87% (26 of 30)  90%      none, survivors listed below
+m08  8c0f0b7        jacana_pfn  90% (27 of 30)  90%      none, survivors listed below
+m09  after 8c0f0b7  pfn_slice   87% (26 of 30)  95%      workload cycle count, stuck-open word
+m10  after 8c0f0b7  jacana_pfn  93% (28 of 30)  90%      as m09
+===  =============  ==========  ==============  =======  =====================================
 
-The survivors that no port-level test can see are the BIST multiplexers of
-the SRAM wrappers (a chip enable or an address bit that changes only the
-order or the idle cycles of March C-), a clock gate's test enable (held at 0
-in every functional run), and, at ``COLUMNS`` = 32, the MAC array's
-sub-cycle flag. The slice's point-buffer busy term is hidden at the top's
-ports because the configuration barrier also waits for every credit.
+Runs m07 and m08 draw on the current RTL with the bench as committed, and
+runs m09 and m10 judge the same draws with the bench changes below. The
+workload run now fails unless it takes exactly the recorded cycle count, so
+a change that only moves the slices' timing is caught. The fault run adds
+a stuck-open word to the SRAM models (a read of it leaves the output as it
+was) and moves its stuck-at-0 in slice 7's row queue from word 0 to word 63.
+The models take the word of each fault from a plusarg and keep word 0
+without one.
+
+The table below gives every survivor of the draws in runs m07 and m08 and
+what answers it. The places are those of the draw, numbered as in the
+check's list of mutants.
+
+==========  ===  ==========================  ======================  ================================================
+Level       No.  Place                       Change                  Outcome
+==========  ===  ==========================  ======================  ================================================
+pfn_slice   7    slice_mac_array.v:181,      tag2_valid stuck at 1   No test can see it. The extra sums come after
+                 sum_enable                                          a point's last capture, and the next point's
+                                                                     first word starts every accumulator from 0.
+pfn_slice   9    slice_feature.v:138, the    multiply_count != 0     No test can see it. After ten steps the factors
+                 cell-centre multiplier      stuck at 1              are 0 and the carries clear, so more steps
+                                                                     leave the centre as it is until the next header.
+pfn_slice   15   slice_point_buffer.v:144,   count != 0 stuck at 0   Hidden at the top's ports. dp_idle rises early
+                 busy                                                only in the cycle of that entry's credit, and
+                                                                     the dispatch takes the slices as idle only
+                                                                     once every credit is back.
+pfn_slice   27   slice_mbist_engine.v:35,    we stuck at 1           No test can see it. Each read step also writes
+                 u_short                                             the value that its element writes to the word
+                                                                     a cycle later, or the 0 that the word holds in
+                                                                     the last element, and the macros read the old
+                                                                     word on a write.
+pfn_slice   94   slice_feature.v:80,         diff_valid stuck at 0   Caught in m09 by the workload run, which now
+                 ordered_ready               in !diff_valid          fails unless it takes the 49,260 cycles that
+                                                                     runs s04 and t08 recorded. The mutant takes
+                                                                     49,574.
+pfn_slice   110  slice_point_buffer.v:123,   reset lost              Hidden at the top's ports. The slice's reset
+                 entry_valid                                         lasts at least two cycles behind the top's
+                                                                     synchroniser, and in the second the reset
+                                                                     feature unit pops the held entry.
+jacana_pfn  20   pfn_sram_256x64.v:25, BIST  BIST chip enable        No test can see it. It adds three reads of
+                 multiplexer of u_slice_6    stuck at 1              word 0 after the run's last compare, and the
+                 point memory 0                                      point buffer takes no read data that it did
+                                                                     not request.
+jacana_pfn  21   pfn_sram_64x256.v:27, BIST  BIST address bit 0      Caught in m10 by the fault run, with word 0 of
+                 multiplexer of u_slice_6    inverted                that macro stuck open (fail bit 57). March C-
+                 row queue (u_low)                                   finds such a word only where an element starts
+                                                                     on it, and with the bit inverted the elements
+                                                                     that count up start on word 1.
+jacana_pfn  22   pfn_clock_gate.v:12,        test enable stuck at 0  No test can see it. scan_en is 0 in every
+                 u_spine_3.u_dp_gate                                 functional run, as the scan entry of the
+                                                                     sign-off configuration holds it.
+jacana_pfn  95   slice_point_buffer.v:144,   count != 0 stuck at 0   Hidden at the top's ports, as in the slice's
+                 busy of u_slice_6                                   draw.
+jacana_pfn  99   slice_mac_array.v:55,       last_sub stuck at 1     No test can see it. At COLUMNS = 32 a word
+                 point_end of u_slice_2                              takes one cycle, so sub stays 0 and last_sub
+                                                                     is always 1.
+==========  ===  ==========================  ======================  ================================================
+
+Stuck bits do not catch mutant 21. With it, a stuck-at-0 at word 0 or at
+word 1 of the same macro was still reported and the run passed, because the
+inverted bit only changes the order of the addresses. A BIST address bit
+stuck at 0 or 1 is found without any injected fault, because March C- sees
+the aliased words. A copy of the 64x256 wrapper with BIST address bit 5 held
+at 0 set the fail bits of all 56 such macros (MBIST_STATUS fail bits
+fe7f3f9fcfe7f3f9fc), in a bench built by hand beside run m10. With no
+mutant on, a fault word beyond the macro (word 64) left its fail bit clear
+and the run failed.
+
+The sign-off's gate-level runs were not repeated. The top's final netlist
+passed the changed workload and fault runs from two random starts and from
+all ones, in a bench built by hand from the netlist of run t08. The slice's
+netlists were not run with the changed bench. The coverage check still
+passes after run m10, at 99.6% of lines and 99.6% of branches in the slice
+and 99.5% and 99.3% at the top.
 
 5 Records
 =========

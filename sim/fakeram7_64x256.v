@@ -4,8 +4,11 @@
 
 // The kit ships only an empty stub for this macro. Reads return the old word
 // on a write. With ce low the output holds. +sram_fault=PATH sticks bit 0 of
-// word 0 at 1 in the instance whose path ends in PATH, for BIST tests, and
-// +sram_fault_zero=PATH sticks the same bit at 0.
+// a word at 1 in the instance whose path ends in PATH, for BIST tests, and
+// +sram_fault_zero=PATH sticks it at 0. The word is 0 unless
+// +sram_fault_word=N or +sram_fault_zero_word=N names another.
+// +sram_fault_open=PATH makes the word of +sram_fault_open_word=N (0 by
+// default) stuck open: a read of it leaves the output as it was.
 module fakeram7_64x256 (
   output reg  [255:0] rd_out,
   input  wire [5:0]   addr_in,
@@ -18,6 +21,11 @@ module fakeram7_64x256 (
   reg [255:0] mem [0:63];
   reg         faulty;
   reg         faulty_zero;
+  reg         faulty_open;
+  integer     fault_word;
+  integer     fault_zero_word;
+  integer     fault_open_word;
+  reg [255:0] stored;
   string      fault_path;
   string      own_path;
 
@@ -51,20 +59,35 @@ module fakeram7_64x256 (
   initial begin
     faulty      = 1'b0;
     faulty_zero = 1'b0;
+    faulty_open = 1'b0;
     own_path    = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_path))
       faulty = path_matches(fault_path);
     if ($value$plusargs("sram_fault_zero=%s", fault_path))
       faulty_zero = path_matches(fault_path);
+    if ($value$plusargs("sram_fault_open=%s", fault_path))
+      faulty_open = path_matches(fault_path);
+    if (!$value$plusargs("sram_fault_word=%d", fault_word))
+      fault_word = 0;
+    if (!$value$plusargs("sram_fault_zero_word=%d", fault_zero_word))
+      fault_zero_word = 0;
+    if (!$value$plusargs("sram_fault_open_word=%d", fault_open_word))
+      fault_open_word = 0;
   end
 
+  // A word beyond the macro matches no address, so its fault is never seen
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= (addr_in != 6'd0) ? wd_in :
-                        faulty      ? (wd_in | 256'd1) :
-                        faulty_zero ? (wd_in & ~256'd1) : wd_in;
-      rd_out <= mem[addr_in];
+      if (we_in) begin
+        stored = wd_in;
+        if (faulty_zero && addr_in == fault_zero_word)
+          stored[0] = 1'b0;
+        if (faulty && addr_in == fault_word)
+          stored[0] = 1'b1;
+        mem[addr_in] <= stored;
+      end
+      if (!(faulty_open && addr_in == fault_open_word))
+        rd_out <= mem[addr_in];
     end
   end
 

@@ -4,9 +4,12 @@
 
 // The kit model ORs each write into the old word; this one stores it. Reads
 // return the old word on a write. With ce low the output holds.
-// +sram_fault=PATH sticks bit 0 of word 0 at 1 in the instance whose path
-// ends in PATH (in a netlist too), for BIST tests, and +sram_fault_zero=PATH sticks the same
-// bit at 0.
+// +sram_fault=PATH sticks bit 0 of a word at 1 in the instance whose path
+// ends in PATH (in a netlist too), for BIST tests, and +sram_fault_zero=PATH
+// sticks it at 0. The word is 0 unless +sram_fault_word=N or
+// +sram_fault_zero_word=N names another. +sram_fault_open=PATH makes the
+// word of +sram_fault_open_word=N (0 by default) stuck open: a read of it
+// leaves the output as it was.
 module fakeram_256x64 (
   output reg  [63:0]  rd_out,
   input  wire [7:0]   addr_in,
@@ -19,6 +22,11 @@ module fakeram_256x64 (
   reg [63:0]  mem [0:255];
   reg         faulty;
   reg         faulty_zero;
+  reg         faulty_open;
+  integer     fault_word;
+  integer     fault_zero_word;
+  integer     fault_open_word;
+  reg [63:0]  stored;
   string      fault_path;
   string      own_path;
 
@@ -52,20 +60,35 @@ module fakeram_256x64 (
   initial begin
     faulty      = 1'b0;
     faulty_zero = 1'b0;
+    faulty_open = 1'b0;
     own_path    = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_path))
       faulty = path_matches(fault_path);
     if ($value$plusargs("sram_fault_zero=%s", fault_path))
       faulty_zero = path_matches(fault_path);
+    if ($value$plusargs("sram_fault_open=%s", fault_path))
+      faulty_open = path_matches(fault_path);
+    if (!$value$plusargs("sram_fault_word=%d", fault_word))
+      fault_word = 0;
+    if (!$value$plusargs("sram_fault_zero_word=%d", fault_zero_word))
+      fault_zero_word = 0;
+    if (!$value$plusargs("sram_fault_open_word=%d", fault_open_word))
+      fault_open_word = 0;
   end
 
+  // A word beyond the macro matches no address, so its fault is never seen
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= (addr_in != 8'd0) ? wd_in :
-                        faulty      ? (wd_in | 64'd1) :
-                        faulty_zero ? (wd_in & ~64'd1) : wd_in;
-      rd_out <= mem[addr_in];
+      if (we_in) begin
+        stored = wd_in;
+        if (faulty_zero && addr_in == fault_zero_word)
+          stored[0] = 1'b0;
+        if (faulty && addr_in == fault_word)
+          stored[0] = 1'b1;
+        mem[addr_in] <= stored;
+      end
+      if (!(faulty_open && addr_in == fault_open_word))
+        rd_out <= mem[addr_in];
     end
   end
 

@@ -52,7 +52,7 @@ FORCE:
 # Every step runs on 8 threads, so steps run one at a time
 .NOTPARALLEL:
 
-.PHONY: signoff handoff place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
+.PHONY: signoff place route slice-synth slice-floorplan slice-place slice-route slice-views top-synth top-place top-route \
         check-floorplan slack picture images equivalence ci clean tool-versions FORCE
 
 # ---------------------------------------------------------------------------
@@ -192,31 +192,9 @@ $(TOP)/jacana_pfn_ff.lib: $(call stamps,flow/jacana_pfn/timing_view.tcl $(TOP)/f
 # Hand-off
 # ---------------------------------------------------------------------------
 
-# The views that the SoC takes, in build/handoff. The IR maps and power
-# figures come from the whole sign-off runs, which make signoff makes, and
-# are copied only where those runs exist.
-HANDOFF := build/handoff
-
-handoff: $(TOP)/final.gds $(TOP)/jacana_pfn.lef $(TOP)/jacana_pfn_ss.lib $(TOP)/jacana_pfn_ff.lib \
-         $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/signoff
-	cp $(TOP)/final.gds $(HANDOFF)/jacana_pfn.gds
-	cp $(TOP)/jacana_pfn.lef $(TOP)/jacana_pfn_ss.lib $(TOP)/jacana_pfn_ff.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/jacana_pfn.v
-	cp $(SLICE)/final.v $(HANDOFF)/pfn_slice.v
-	cp $(TOP)/final.spef $(HANDOFF)/jacana_pfn.spef
-	cp $(SLICE)/final.spef $(HANDOFF)/pfn_slice.spef
-	cp $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib $(HANDOFF)/
-	cp constraints/jacana_pfn/*.sdc $(HANDOFF)/constraints/
-	for level in pfn_slice jacana_pfn; do \
-	  if [ -f build/signoff/$$level/report.json ]; then \
-	    mkdir -p $(HANDOFF)/signoff/$$level && \
-	    cp build/signoff/$$level/report.json $(HANDOFF)/signoff/$$level/ && \
-	    cp -r build/signoff/$$level/ir $(HANDOFF)/signoff/$$level/ && \
-	    cp build/signoff/$$level/power/instances.tsv $(HANDOFF)/signoff/$$level/ 2>/dev/null || true; \
-	  fi; \
-	done
-	ls -l $(HANDOFF)
+# The views that the SoC takes, in build/handoff, with the IR maps and power
+# figures of the whole sign-off runs that make signoff makes
+include handoff.mk
 
 # ---------------------------------------------------------------------------
 # Both levels
@@ -268,19 +246,19 @@ $(TOP)/equivalence/pass: $(call stamps,$(TOP)/final.v $(TOP)/synth.v $(RTL_TOP) 
 	$(call equivalence,jacana_pfn,$(RTL_TOP),--blackbox pfn_slice,'clk'$(comma) 'tap_tck',echo "control_rule: off";)
 	touch $@
 
-# The bench, coverage, the early sign-off and the lock come from the sign-off
-# rules. The flow runs through detailed routing at both levels.
+# The lock, bench, mutant, coverage and early checks come from the sign-off
+# rules. The checks of the sources run beside the flow, which goes through
+# detailed routing at both levels, and the target waits for both.
 ci:
-	$(MAKE) bench
-	$(MAKE) mutants
-	$(MAKE) coverage
-	$(MAKE) route
-	$(MAKE) check-floorplan
-	$(MAKE) slack
-	$(MAKE) early
-	$(MAKE) equivalence
-	$(MAKE) reset-x
-	$(MAKE) scan-shift
+	mkdir -p build
+	$(MAKE) sources > build/ci_sources.log 2>&1 & sources=$$!; \
+	status=0; \
+	for step in route check-floorplan slack early equivalence reset-x scan-shift; do \
+	  $(MAKE) $$step || { status=1; break; }; \
+	done; \
+	wait $$sources || status=1; \
+	cat build/ci_sources.log; \
+	exit $$status
 
 # From a clean checkout: both levels to GDS, the whole sign-off of each
 # level, then the project's own checks. Every step runs, and the target

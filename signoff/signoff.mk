@@ -5,7 +5,7 @@
 SIGNOFF_LEVELS  := pfn_slice jacana_pfn
 SIGNOFF_THREADS := 8
 
-.PHONY: bench mutants coverage early lock whole
+.PHONY: bench mutants coverage sources early lock whole
 
 # ---------------------------------------------------------------------------
 # Source checks
@@ -38,6 +38,28 @@ coverage:
 	done; \
 	exit $$status
 
+# The checks of the sources in one run for each level, both levels side by
+# side, so that the bench is built once a level and the runs share the
+# cores. Each level writes build/signoff/LEVEL.sources and its log there.
+SOURCE_THREADS := 4
+
+sources:
+	status=0; \
+	pids=; \
+	mkdir -p build/signoff; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
+	    --out build/signoff/$$level.sources -j $(SOURCE_THREADS) > build/signoff/$$level.sources.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  cat build/signoff/$$level.sources.log; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Constraints before routing
 # ---------------------------------------------------------------------------
@@ -59,11 +81,14 @@ early:
 
 # Every check of each level, slice first, into build/signoff/LEVEL. A level
 # with a failure that signoff/pending does not list fails the target, and
-# the next level still runs.
+# the next level still runs. SIGNOFF_FLAGS passes more options to every
+# level, such as --release for the release bars or --record.
+SIGNOFF_FLAGS :=
+
 whole:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) || status=1; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 

@@ -568,6 +568,16 @@ carries. Between a top register and a slice register about 400 ps of the
 clock paths are not common to both. ``tck`` clocks only ``pfn_tap`` and the
 TAP side of its handshakes, on a small tree of its own.
 
+Two offsets are built into the top's tree on purpose, each as a clock
+latency on the pins that the tree builder turns into skew. The 55 egress
+registers that drive the canvas stream's outputs and capture ``cv_tready``
+lead the tree by 33 ps, which gives the outputs' 35% budget time inside and
+keeps the port registers within the sign-off's 35.7 ps of their mean. The
+slices' clock pins come 8 ps later than their views' insertion delay asks,
+so that the slices' registers meet the top's on average, as flat timing
+measures it: the port budgets count from the mean clock arrival, and in
+flat timing that mean is taken over the slices' registers too.
+
 Inside the slice the tree is built for the registers alone, with SLVT
 buffers and at most 20 ps of skew. The SRAM clock pins are left off the
 clock net while it is built. Each SRAM then gets a clock buffer of its own,
@@ -748,6 +758,32 @@ North      0
 
 The first and last registers of the point stream sit at the west end of the
 spine, and the egress slots at the east end next to the canvas pins.
+
+9.3 Spare cells
+---------------
+
+Both levels carry spare gates and flip-flops for a later metal-only change.
+They are placed after the first global placement in groups of eight cells:
+a scan flip-flop (SDFHx1) clocked from ``clk``, two NAND2, two NOR2, an
+AOI22, an inverter and a tie-low cell that holds every other input of the
+group low. The flip-flop's D, SI and SE are tied low, so it launches and
+captures nothing, and it stays off the scan chains. One group goes to each
+window of a grid over the free standard-cell area, at the free point of a
+row nearest the window's centre, and detailed placement then makes the
+group legal. The gates are kept from repair, and the flip-flops are left to
+the clock tree.
+
+The spare cells of each level are given in the table below, with their
+share of the cells of the routed layout without taps, fill and decaps (flow
+runs r14 and r23). Against the synthesized netlists (45,916 and 55,534
+cells) the shares are 1.15% and 1.04%.
+
+==============  ==========================  ======  =====  ===============
+Level           Grid                        Groups  Cells  Share of cells
+==============  ==========================  ======  =====  ===============
+``pfn_slice``   12 x 7 over the core        66      528    0.94% of 56,178
+``jacana_pfn``  24 x 3 along the spine      72      576    0.52% of 110,549
+==============  ==========================  ======  =====  ===============
 
 10 Power grid
 =============

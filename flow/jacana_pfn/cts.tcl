@@ -25,146 +25,60 @@ relax_top_scan_paths
 # cv_tvalid, cv_tlast and cv_tuser. The outputs want these registers early,
 # and cv_tready, which ready_lane_q and ready_port_q capture, wants them near
 # the mean: its hold budget is zero, so a late capture costs hold buffers,
-# and an early one costs setup. They come off the clock before the tree is
-# built, and each gets a buffer of its own from an ungated tree net, aimed
-# at egress_clock_lead ps ahead of the registers' mean. With all of them at
-# 35 ps ahead, cv_tready missed setup by 37 ps; at 10 ps both sides meet.
-set egress_clock_lead   10
-set egress_clock_buffer BUFx4_ASAP7_75t_SL
+# and an early one costs setup.
+#
+# In flow run r13 they came off the clock before the tree was built, and
+# each got a buffer of its own beside the latest ungated feed within 40 um.
+# That depends on the feeds that the tree happens to leave near the east
+# end: with the slice of flow run r14 the same code left the registers late
+# and the outputs 36 to 40 ps short (runs r15 and r16), and feeding them in
+# groups missed the aim by -86 to +93 ps (r17). The 55 buffers stacked beside
+# one feed also made the worst static drop of the top (run t08). The tree
+# builder now builds the lead itself: each register's clock pin gets a
+# latency of minus the lead, which the builder turns into skew on purpose
+# and then removes. The lead trades the outputs' setup against the port
+# registers' skew limit of 35.7 ps: 34 ps gave 37.0 ps of skew and 33 ps
+# 29.8 ps, with setup at +14.3 ps (flow runs r21 and r22).
+set egress_clock_lead 33
 
-proc detach_register_clocks {pattern} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      set pin [$inst findITerm CLK]
-      lappend pins [list $pin [$pin getNet]]
-      $pin disconnect
-    }
+set egress_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_egress\\?/(ready_lane_q|lane_sel_q|ready_port_q|valid_q|first_q|last_q)(\\?\[|\$)} [$inst getName]]} {
+    lappend egress_clock_pins [get_pins [$inst getName]/CLK]
   }
-  if {[llength $pins] == 0} {
-    error "no register matches $pattern"
-  }
-  return $pins
 }
-
-# As attach_macro_clocks does for SRAMs: the candidate feeds are the nets at
-# the inputs of ungated tree buffers, each register's buffer stands beside
-# the tree buffer whose input it shares, and each register is measured after
-# joining and moved to an earlier or later feed by what it missed, twice at
-# most, keeping the feed that came nearest.
-# Feeds lie within 40 um of their register where any does: over longer
-# wires the buffer's delay was misjudged, and one register came out 79 ps
-# before the mean, where port registers may lie 35.7 ps from it.
-proc attach_register_clocks {pins lead buffer} {
-  estimate_parasitics -placement
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 40.0]
-  set mean  [register_clock_mean]
-  set taps  {}
-  foreach inst [$block getInsts] {
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[llength [get_property [get_pins $name/A] clocks]] == 0 || [behind_clock_gate [$input getNet]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend taps [list [$input getNet] [get_property [get_pins $name/A] arrival_max_rise] $x $y]
-  }
-
-  set buffers {}
-  set kept    {}
-  set aims    {}
-  foreach entry $pins {
-    lappend aims [expr {$mean - $lead}]
-  }
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set index 0
-    set joined {}
-    foreach entry $pins aim $aims {
-      set pin  [lindex $entry 0]
-      set name [[$pin getInst] getName]
-      lassign [$pin getAvgXY] found pin_x pin_y
-      set best ""
-      set best_cost 1e12
-      foreach tap $taps {
-        lassign $tap net arrival x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set cost [expr {$distance + 3000.0 * abs($arrival - $aim)}]
-        if {$distance > $reach} {
-          set cost [expr {$cost + 1e9}]
-        }
-        if {$cost < $best_cost} {
-          lassign [list $net $arrival $x $y $cost] best best_arrival best_x best_y best_cost
-        }
-      }
-      if {$pass == 0} {
-        $pin connect $best
-        set new [insert_buffer -buffer_cell $buffer -load_pins [get_pins -of_objects [get_cells $name] -filter "name == CLK"] \
-          -location [list [expr {$best_x / 1000.0}] [expr {$best_y / 1000.0}]] \
-          -buffer_name egress_clock_buffer -net_name egress_clock]
-        lappend buffers [$block findInst [get_full_name $new]]
-      } else {
-        set inst  [lindex $buffers $index]
-        set input [$inst findITerm A]
-        $input disconnect
-        $input connect $best
-        $inst setLocation $best_x $best_y
-      }
-      lappend joined [list $best $best_x $best_y]
-      incr index
-    }
-    estimate_parasitics -placement
-    set mean  [register_clock_mean]
-    set next  {}
-    set worst 0.0
-    set index 0
-    foreach entry $pins aim $aims feed $joined buffer_inst $buffers {
-      set pin  [lindex $entry 0]
-      set name [[$pin getInst] getName]
-      set clock_pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
-      set miss [expr {[get_property $clock_pin arrival_max_rise] - ($mean - $lead)}]
-      set worst [expr {max($worst, abs($miss))}]
-      if {![dict exists $kept $index] || abs($miss) < [lindex [dict get $kept $index] 0]} {
-        dict set kept $index [list [expr {abs($miss)}] {*}$feed]
-      }
-      incr index
-      lappend next [expr {$aim - $miss}]
-      puts [format "pass %d: %s through %s from %s, %+.1f ps from the aim" $pass $name \
-        [$buffer_inst getName] [[[$buffer_inst findITerm A] getNet] getName] $miss]
-    }
-    set aims $next
-    if {$worst < 4.0} {
-      break
-    }
-  }
-
-  set index 0
-  foreach inst $buffers {
-    lassign [dict get $kept $index] miss net x y
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect $net
-    $inst setLocation $x $y
-    incr index
-  }
-  estimate_parasitics -placement
+if {[llength $egress_clock_pins] == 0} {
+  error "no egress port register found"
 }
+set_clock_latency [expr {-$egress_clock_lead}] $egress_clock_pins
 
-set egress_pins [detach_register_clocks {^u_egress\\?/(ready_lane_q|lane_sel_q|ready_port_q|valid_q|first_q|last_q)(\\?\[|\$)}]
+# ---------------------------------------------------------------------------
+# Slice clock pins
+# ---------------------------------------------------------------------------
+
+# The tree builder balances each slice by the insertion delay of its view.
+# Flat timing of flow run r22 put the slices' registers 8.5 ps before the
+# top's on average, so the mean over both, from which flat timing counts
+# the port budgets, sat early, and the egress outputs missed by 2.7 ps
+# there. The slices' clock pins are built that much later.
+set slice_clock_delay 8
+
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == pfn_slice" *] -filter "name == clk"]
+if {[llength $slice_clock_pins] != $slice_count} {
+  error "[llength $slice_clock_pins] slice clock pins, not $slice_count"
+}
+set_clock_latency $slice_clock_delay $slice_clock_pins
+set clock_latency_as_skew 1
 
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 
 # The slices' views carry their own insertion delay, so the trunk reaches
-# each slice's clock pin that much ahead of the top's registers, and the
-# spine's registers meet the slices' edge registers in step. tck gets a
-# small tree of its own.
+# each slice's clock pin that much ahead of the top's registers. Flat timing
+# reports the mean arrival at the slices' registers against the top's. tck
+# gets a small tree of its own.
 source tools/hooks/clock_tree.tcl
-attach_register_clocks $egress_pins $egress_clock_lead $egress_clock_buffer
 
 # ---------------------------------------------------------------------------
 # Repair on the built trees

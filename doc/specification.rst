@@ -902,7 +902,8 @@ stands by the same runs. The runs are listed in the table below.
 Run               Covers
 ================  ==========================================================================
 workload          Sustained dense urban traffic over several frames, tiles from empty to
-                  over 2,048 points, some split over all eight slices, ``cv_tready`` high
+                  over 2,048 points, some split over all eight slices, ``cv_tready`` high.
+                  At seed 1 it must take exactly the frozen RTL's 49,260 cycles
 merge             Multi-chunk pillars, same-cell rows one, two and three slots apart, the
                   X, X, Y, Z pattern, a same-cell pair across a bank change
 split             One tile over all eight slices and two rounds of the rotation, with a
@@ -919,9 +920,11 @@ reset             ``rst_n`` alone in mid-traffic at the minimum length, with ``c
                   low and both egress slots full, both resets together, ``tap_trst_n`` alone,
                   a reset in each cycle of a TAP-to-core handshake, an access in the first
                   cycle after each reset
-bist              BIST on an idle block, an injected stuck bit that sets exactly its fail bit,
-                  a request refused while a frame is open, a request high across a core
-                  reset, weights rewritten and a clean frame afterwards
+bist              BIST on an idle block, injected stuck-at-1, stuck-at-0 and stuck-open words
+                  that set exactly their fail bits, a request refused while a frame is open,
+                  a request high across a core reset, weights rewritten and a clean frame
+                  afterwards. A stuck-open word 0 is found only while March C- visits the
+                  addresses in order
 tap               IDCODE, BYPASS, the IR capture value, and a release of ``tap_trst_n`` with
                   TMS high followed by TMS 0, 1, 0, 0 that must reach Shift-DR on the fifth
                   edge, with TDO sampled on the rising edge
@@ -959,8 +962,10 @@ The following checks complete the verification.
   its own, as sign-off does, because the port budgets' reference register is
   chosen at the mean clock arrival of the corners loaded.
 * A floorplan check holds the placed design to utilization, keep-outs, pin
-  edges, macro orientation, scan chains and routing layers, and a script
-  measures the SLVT share.
+  edges, macro orientation, scan chains, routing layers and tied spare
+  inputs, and a script measures the SLVT share.
+* Flat timing also reports the mean clock arrival at the slices' registers
+  against the top's, which the top's tree aims to keep within 10 ps.
 
 13 Targets
 ==========

@@ -83,7 +83,9 @@ def read_chains(path, cells):
         chains[chain].append(INVERTING.match(cells[name]) is not None)
     if not chains:
         fail(f"{path} lists no chain")
-    unstitched = [name for name, master in cells.items() if master.startswith("SDF") and name not in seen]
+    # Spare flops stay off the chains until a change uses them
+    unstitched = [name for name, master in cells.items()
+                  if master.startswith("SDF") and name not in seen and not name.startswith("spare_")]
     if unstitched:
         fail(f"{len(unstitched)} scan flops are on no chain of {path}, such as {unstitched[0]}")
     return chains

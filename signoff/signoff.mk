@@ -82,7 +82,9 @@ early:
 # Every check of each level, slice first, into build/signoff/LEVEL. A level
 # with a failure that signoff/pending does not list fails the target, and
 # the next level still runs. SIGNOFF_FLAGS passes more options to every
-# level, such as --release for the release bars or --record.
+# level: --record writes the figures to runs/signoff.csv, and --release
+# applies the release bars and compares the figures with that record, so
+# the two take runs of their own.
 SIGNOFF_FLAGS :=
 
 whole:

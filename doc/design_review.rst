@@ -21,7 +21,8 @@ default piece threshold. S8 comes from the same run and was then reviewed by
 reading together with S9, which that review found. S10 was found by the
 top's first static IR run. A review of the plan's changed grid, top clocking
 and egress, with the requirements and the plan alone, found S11 to S14. A
-later change to the architecture is reviewed in the same way.
+review of the top's clock offsets and the spare cells in the same way found
+S15 to S18. A later change to the architecture is reviewed in the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
 the block or misses a target, and minor when it only misplaces a budget or a
@@ -283,3 +284,42 @@ table below.
        output state and the 2:1 output select, and section 11 budgets
        ``cv_tready`` to its capture registers.
      - sign-off slack, every mode; flat timing
+   * - S15
+     - The egress registers lead the tree by 33 ps against a port-register
+       skew limit of 35.7 ps, which leaves 2.7 ps for the tree builder's
+       own error. Aimed SRAM clocks in the slice landed up to 21 ps beyond
+       their aim, and the same error here would fail the limit.
+     - Serious
+     - None in the plan. The lead is built by the tree builder as skew on
+       purpose, not by buffers aimed at nearby feeds, and lands within a
+       few ps of the aim: the port registers' spread is 30.0 ps in flow run
+       r23. A shorter lead leaves the canvas outputs short of setup (flow
+       runs r19 to r22), and the RTL is frozen. Every whole sign-off run
+       judges the spread.
+     - sign-off port-register skew; clock report of the project's checks
+   * - S16
+     - The timing budgets gave 200 ps to ``cv_tready`` and to the canvas
+       outputs, which the 33 ps lead moves to about 170 ps in and 240 ps
+       out, with a hold budget of 0 on the led outputs.
+     - Minor
+     - Section 11 gives the led registers' figures and the clock-to-output
+       that hold asks at SS and FF.
+     - sign-off setup and hold on the canvas ports at SS and FF
+   * - S17
+     - The spare cells (528 in each slice and 576 in the top) serve
+       no function of the block, and 72 inverters and 144 NAND2 at the top
+       could not repair a 512-bit canvas path by a metal-only change.
+     - Serious
+     - None. The spare cells are the provision for a metal-only change that
+       the hand-off asks for. A change beyond them is an ECO that places new
+       cells in the free rows (section 9.3 and the Jacana-PFN Integration
+       Notes).
+     - floorplan check (spares item), routed cell counts
+   * - S18
+     - The scan section put every ``clk`` register on a chain, with only the
+       reset synchronisers and the TAP's registers as exceptions, while the
+       spare flip-flops are ``clk`` scan flip-flops on no chain.
+     - Minor
+     - Section 8.4 names the spare flip-flops among the exceptions, and the
+       floorplan check and the scan shift harness count them apart.
+     - floorplan check (scan chains), scan shift simulation

@@ -663,8 +663,9 @@ done, refused, snapshot acknowledge      clk to tck  Level through ``pfn_sync``
 --------
 
 Every ``clk`` register is a scan flip-flop on one of 36 chains, four in each
-slice and four in the top. The reset synchronisers' flip-flops and the TAP's
-``tck`` registers stay off the chains. In the RTL a slice's ``scan_out`` is
+slice and four in the top. The reset synchronisers' flip-flops, the TAP's
+``tck`` registers and the spare flip-flops (section 9.3) stay off the
+chains. In the RTL a slice's ``scan_out`` is
 tied to 0, the top connects slice k's chains to ``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]``, and ``scan_out[35:32]`` is tied to 0. The flow replaces
 the flip-flops by scan flip-flops after the floorplan and stitches the chains
@@ -771,7 +772,8 @@ captures nothing, and it stays off the scan chains. One group goes to each
 window of a grid over the free standard-cell area, at the free point of a
 row nearest the window's centre, and detailed placement then makes the
 group legal. The gates are kept from repair, and the flip-flops are left to
-the clock tree.
+the clock tree. A change that needs more cells than the groups near it hold
+is made as an ECO that places new cells in the free rows.
 
 The spare cells of each level are given in the table below, with their
 share of the cells of the routed layout without taps, fill and decaps (flow
@@ -871,7 +873,11 @@ Last register to ``cv_*`` outputs (65%)               250 ps         about 200 p
 
 Port budgets are percentages of the port's clock taken outside the block, and
 count from the mean clock arrival at the registers. The registers on port
-paths must therefore sit near that mean. The derate on the 400 ps of clock
+paths must therefore sit near that mean. The 55 egress registers that lead
+the tree by 33 ps (section 8.1) are the exception: their canvas outputs get
+about 240 ps instead of 200, and ``cv_tready`` about 170 ps to them. With a
+hold budget of 0 a led output must take about 60 ps from the clock edge at
+SS and 40 ps at FF, which the repair adds where the select is faster. The derate on the 400 ps of clock
 that is not common costs about 20 ps, which the top-to-slice and port figures
 already take off. With the typical-only view of section 7 the SRAM read counts
 as about 240 ps.

@@ -40,6 +40,18 @@ r10   6ea1a2b       jacana_pfn  routed      +3.9       0            +7.5    4   
 r11   e1a1d41       jacana_pfn  routed      +14.3      0            +10.5   6         0      --
 r12   b4269a4       jacana_pfn  routed      +9.2       0            +9.2    15        0      --
 r13   5c23772       jacana_pfn  routed      +13.4      0            +11.9   19        0      --
+r14   e01b851       pfn_slice   routed      +21.5      0            +8.1    0         0      --
+r15   pre 9563516   jacana_pfn  routed      -36.5      -6.3         +2.8    2         0      --
+r16   pre 9563516   jacana_pfn  routed      -40.4      --           +9.5    1         0      --
+r18   pre 9563516   jacana_pfn  routed      -32.3      -8.8         -3.3    18        0      --
+r19   pre 9563516   jacana_pfn  routed      +2.6       0            +9.5    3         0      --
+r21   pre 9563516   jacana_pfn  routed      +10.8      0            +6.2    7         0      --
+r22   pre 9563516   jacana_pfn  routed      +14.3      0            +9.4    16        0      --
+r23   9563516       jacana_pfn  routed      +6.5       0            +10.1   6         0      --
+r24   pre 1b79f79   pfn_slice   routed      +18.2      0            +10.0   0         0      --
+r24   pre 1b79f79   jacana_pfn  routed      +10.2      0            -10.2   26        0      --
+r25   pre 1b79f79   pfn_slice   routed      +27.8      0            +8.8    0         0      --
+r25   pre 1b79f79   jacana_pfn  routed      +1.3       0            +4.4    6         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -58,6 +70,16 @@ ended with no overflow, but 4 to 19 tracks over the capacity that the layer
 adjustment leaves (30% held back on M2 and M3, 15% above), at the east end
 of the spine beside the canvas pins and in the ingress. Detailed routing
 finished there without a marker.
+
+From r14 on the slice has its spare cells, and r14's slice is the one in
+every later top run. The top runs r15 to r23 try ways of clocking the
+egress port registers early and of balancing the slices against the top,
+given with their port skew and flat timing in record r14_closure.rst; r17
+stopped at the clock tree and r20 stands for seven variants side by side.
+Run r23's layout is the one that runs s05, t09 and t10 judge. Runs r24
+and r25 cut the slice's spare groups to 42 and 38, to bring the slice's
+utilization under 62.5%, and the top then lost its hold or setup margin,
+so r23's 66 groups stayed.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -236,3 +258,6 @@ and 99.5% and 99.3% at the top.
 * t01_top_signoff.rst: the whole sign-off runs of the top and its flat
   timing, with the constraint and flow changes that followed, up to the
   top's SIGNOFF PASS in run t08.
+* r14_closure.rst: spare cells, the egress and slice clock offsets built by
+  the tree builder, routability-driven placement, and the closing sign-off
+  runs s05, t09 and t10 from a clean checkout.

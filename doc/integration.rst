@@ -41,9 +41,10 @@ LEF         Abstract of each level                        none                  
 Liberty     Timing model of each level                    SS, TT, FF             ``<level>_<corner>.lib``
 Netlist     Final Verilog netlist of each level           none                   ``<level>.v``
 SPEF        Parasitics of each level                      all three corners      ``<level>.spef``
-SDC         Constraints of each level                     func, shift, bist      ``constraints/<level>_<mode>.sdc``
-IR maps     Static drop of each rail of each level        TT, func               ``signoff/<level>/``
-Power       Sign-off report and power of each instance    TT, func               ``signoff/<level>/``
+SDC         Constraints of each level                     func, shift, bist;     ``constraints/<level>/<mode>_<corner>.sdc``
+                                                          SS and FF
+IR maps     Static drop of each rail of each level        TT, func               ``ir/<level>_<rail>.png``, ``ir/<level>/``
+Power       Power of each level with its workload         TT, func               ``power.txt``
 ==========  ============================================  =====================  ===============================
 
 Each Liberty view is written in a session of its own with its one corner
@@ -56,8 +57,11 @@ The project's constraints take the reference of the port budgets from the
 mean clock arrival at the port registers, which the timer resolves on the
 loaded layout. The hand-off SDC is therefore written by the timer from those
 constraints on the final layout, with the reference register named, so that
-it stands alone. Each hand-off SDC is checked to give the same worst slack
-as the project's constraints.
+it stands alone. The reference register differs between corners, so each
+mode has one file for SS and one for FF. Each hand-off SDC is read back
+alone and checked to give the same worst setup and hold slack as the
+project's constraints within 0.1 ps, and ``constraints/slack_check.txt``
+lists the comparison. ``SHA256SUMS`` lists every file of the collection.
 
 2.2 Corners and slack
 ---------------------
@@ -243,6 +247,13 @@ Slice, ``clk``, 9 SRAMs                     176.2                   133.8       
 The top's port registers lie at most 34.0 ps (SS), 26.8 ps (TT) and 23.6 ps
 (FF) from their mean, against a limit of 35.7 ps (flow run r13). Sign-off
 run t08 reads 34.6 ps at SS, with the mean at 459.8 ps.
+
+Two offsets are built into the top's tree on purpose (Jacana-PFN
+Specification, section 8.1): the 55 egress registers of the canvas stream
+lead the tree by 33 ps, and the slices' clock pins come 8 ps later than
+their views' insertion delay asks. An SoC register that talks to the canvas
+stream sees the egress registers through the port budgets, which count from
+the mean.
 
 The slice's Liberty views give the clock tree path arcs in the table below,
 for a rising ``clk`` with an input transition of 20 ps (flow run r13).

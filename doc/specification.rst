@@ -799,7 +799,7 @@ straps over each SRAM connect to its M4 supply stripes. The 0.12 um M5 and
 and the slice buses keep their tracks. Along a rail the drop grows with the
 square of the strap spacing. At a pitch of 10.8 um a run of clock buffers
 beside an SRAM halo, fed from one side, dropped 52 mV, and on the present
-grid the whole slice drops 0.461% (3.2 mV, sign-off run s04).
+grid the whole slice drops 0.461% (3.2 mV, sign-off runs s04 and s05).
 
 The top's grid is sized by the mesh. At the peak window each bump carries
 about 17 mA, and a mesh of sheet resistance R spreads it with a drop of about
@@ -812,8 +812,11 @@ fed its strap at only three points. The straps are therefore as wide as the
 kit allows (2 um) less a margin. They alternate every 3.125 um on M9 and
 every 3.0 um on M8, so that each net holds about 30% of both layers and
 every pad lies over two M9 straps of its own net. On this mesh the top
-drops 1.66% (11.6 mV, sign-off run t06). The bump array takes as many 50 um steps as fit with each 16 um
-pad 2 um inside the die, which gives 18 by 8 bumps on the present outline.
+drops 1.41% (9.9 mV on VSS, sign-off run t09). Run t08 read 1.66% at the
+east end of the spine, where 55 egress clock buffers stood beside one
+feed, and the tree builder's lead of section 8.1 took them away. The bump
+array takes as many 50 um steps as fit with each 16 um pad 2 um inside the
+die, which gives 18 by 8 bumps on the present outline.
 
 The slices' current leaves each slice along the centres and ends of its M6
 straps, where the sign-off model draws it, and reaches the mesh over M7. Over

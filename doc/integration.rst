@@ -19,8 +19,10 @@ supply (VDD and VSS) and is fed from bumps over its whole outline.
 
 The ports, packets and registers are given in the Jacana-PFN Interface
 Specification, and the design in the Jacana-PFN Specification. The figures
-below come from flow run r13, in which the slice is the layout of run r09,
-and from the whole sign-off runs s04 (slice) and t08 (top). Every table
+below come from flow runs r14 (slice) and r23 (top), and from the whole
+sign-off runs s05 (slice) and t09 (top), made from a clean checkout at
+commit db40ae9. Pin and grid positions, which those runs kept, were read
+from flow run r13. Every table
 names the run that gave its figures.
 
 2 Hand-off views
@@ -67,8 +69,8 @@ lists the comparison. ``SHA256SUMS`` lists every file of the collection.
 ---------------------
 
 The corners are given in the table below. One set of RC rules serves every
-corner, so one SPEF serves all three (wire capacitance 72.47 pF in
-the slice and 180.49 pF in the top at every corner, runs s04 and t08).
+corner, so one SPEF serves all three (wire capacitance 72.68 pF in
+the slice and 187.09 pF in the top at every corner, runs s05 and t09).
 
 ======  =======  ===========  ===========================================
 Corner  Supply   Temperature  Used for
@@ -81,19 +83,19 @@ FF      0.77 V   0 C          Setup and hold, every mode
 Clock uncertainty, derates and the budgets behind them are given in the
 Jacana-PFN Specification (section 11). The worst slack that sign-off read in
 the functional mode is given in the table below. The BIST mode reads the
-same, and scan shift reads setup +944.3 ps (slice) and +479.3 ps (top) at SS.
+same, and scan shift reads setup +1,001.4 ps (slice) and +476.8 ps (top) at SS.
 
 ======  ===================  ==================  ===================  ==================
-Corner  Slice setup (s04)    Slice hold (s04)    Top setup (t08)      Top hold (t08)
+Corner  Slice setup (s05)    Slice hold (s05)    Top setup (t09)      Top hold (t09)
 ======  ===================  ==================  ===================  ==================
-SS      +19.1 ps             +25.2 ps            +12.9 ps             +27.7 ps
-TT      +92.7 ps             +15.2 ps            +64.1 ps             +17.3 ps
-FF      +124.2 ps            +8.4 ps             +90.7 ps             +11.7 ps
+SS      +15.9 ps             +22.6 ps            +8.2 ps              +24.9 ps
+TT      +87.5 ps             +12.7 ps            +67.7 ps             +15.4 ps
+FF      +123.1 ps            +8.1 ps             +97.3 ps             +9.7 ps
 ======  ===================  ==================  ===================  ==================
 
 The top is timed with the slices' Liberty views. Flat timing of both
-netlists, one corner a session, reads setup +1.2 ps at SS and hold +8.3 ps
-at FF (flow run r13).
+netlists, one corner a session, reads setup +6.2 ps at SS and hold +8.1 ps
+at FF (flow run r23).
 
 3 Outline and pins
 ==================
@@ -108,15 +110,15 @@ slices.
 ==============  ======================  ============  ===========  ===========
 Level           Outline                 Die area      Core area    Run
 ==============  ======================  ============  ===========  ===========
-``jacana_pfn``  896.256 x 373.140 um    334,429 um2   44,767 um2   t08
-``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s04
+``jacana_pfn``  896.256 x 373.140 um    334,429 um2   44,767 um2   t09
+``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s05
 ==============  ======================  ============  ===========  ===========
 
 Slices 0, 2, 4 and 6 are placed R0 at y = 214.38 um, and slices 1, 3, 5 and
 7 mirrored about the x axis (MX) at y = 2.97 um, both rows from x = 2.88 um
 at a pitch of 224.064 um (flow run r13). Every slice faces the spine with its
 pin edge. The top routes signals on M2 to M7 and the slice on M2 to M6
-(runs t08 and s04). M8 and M9 carry the supply mesh over the whole outline,
+(runs t09 and s05). M8 and M9 carry the supply mesh over the whole outline,
 so the SoC routes nothing across the block.
 
 3.2 Pins of the top
@@ -199,13 +201,15 @@ of a rail is the level's power at the TT supply of 0.70 V. Each slice's
 current is part of the top's.
 
 ====================================  =====================  =====================
-Figure                                ``pfn_slice`` (s04)    ``jacana_pfn`` (t08)
+Figure                                ``pfn_slice`` (s05)    ``jacana_pfn`` (t09)
 ====================================  =====================  =====================
-Current of each rail                  150 mA                 1.25 A
+Current of each rail                  152 mA                 1.27 A
 Feed points, VDD and VSS              560 and 580 on M6      720 and 720 on M9
-Mean current a bump                                          17.4 mA
+Mean current a bump                                          17.6 mA
 Largest current a bump, VDD and VSS                          about 56 mA and 34 mA
+                                                             (run t08)
 Largest current in one grid segment   0.69 mA and 0.61 mA    10.3 mA and 5.24 mA
+                                      (run s04)              (run t08)
 ====================================  =====================  =====================
 
 The largest bump currents were summed from the IR run's segment currents
@@ -230,23 +234,23 @@ Clock      Port         Frequency                     Source
 
 The insertion delay from each clock port to the register clock pins is given
 in the table below, as mean with the range, midway between early and late
-arrival (flow run r13). The SoC balances the registers that face the
+arrival (flow run r23, slice of r14). The SoC balances the registers that face the
 streams against the mean at the top's port registers.
 
 ==========================================  ======================  ======================  ======================
 Clock pins                                  SS (ps)                 TT (ps)                 FF (ps)
 ==========================================  ======================  ======================  ======================
-Top, ``clk``, 23,911 registers              453.1 (419.1 to 481.1)  349.1 (322.4 to 370.8)  295.3 (271.7 to 313.4)
-Top, ``clk``, 1,222 port registers          462.9                   356.3                   300.8
-Top, ``tck``, 104 registers                 173.8 (171.2 to 174.5)  131.1 (129.2 to 132.2)  109.8 (108.1 to 111.2)
-Slice, ``clk``, 12,182 registers            213.3 (205.0 to 220.3)  162.3 (153.3 to 168.1)  135.6 (126.0 to 141.6)
-Slice, ``clk``, 678 port registers          207.9                   156.5                   129.4
-Slice, ``clk``, 9 SRAMs                     176.2                   133.8                   111.7
+Top, ``clk``, 23,983 registers              456.0 (426.0 to 480.1)  351.8 (327.5 to 375.5)  297.3 (275.6 to 323.4)
+Top, ``clk``, 1,222 port registers          456.3                   352.2                   297.8
+Top, ``tck``, 104 registers                 192.9 (191.6 to 194.7)  146.6 (145.1 to 147.7)  123.5 (121.8 to 124.5)
+Slice, ``clk``, 12,248 registers            212.1 (204.0 to 217.1)  160.5 (154.1 to 164.8)  134.3 (128.1 to 139.0)
+Slice, ``clk``, 678 port registers          207.9                   158.2                   133.2
+Slice, ``clk``, 9 SRAMs                     176.9                   134.1                   112.8
 ==========================================  ======================  ======================  ======================
 
-The top's port registers lie at most 34.0 ps (SS), 26.8 ps (TT) and 23.6 ps
-(FF) from their mean, against a limit of 35.7 ps (flow run r13). Sign-off
-run t08 reads 34.6 ps at SS, with the mean at 459.8 ps.
+The top's port registers lie at most 30.0 ps (SS), 24.3 ps (TT) and 24.3 ps
+(FF) from their mean, against a limit of 35.7 ps (flow run r23). Sign-off
+run t09 reads 31.3 ps at SS, with the mean at 461.7 ps.
 
 Two offsets are built into the top's tree on purpose (Jacana-PFN
 Specification, section 8.1): the 55 egress registers of the canvas stream
@@ -256,13 +260,13 @@ stream sees the egress registers through the port budgets, which count from
 the mean.
 
 The slice's Liberty views give the clock tree path arcs in the table below,
-for a rising ``clk`` with an input transition of 20 ps (flow run r13).
+for a rising ``clk`` with an input transition of 20 ps (flow run r14).
 
 =======================  ==========  ==========  ==========
 Arc                      SS (ps)     TT (ps)     FF (ps)
 =======================  ==========  ==========  ==========
-``min_clock_tree_path``  141.2       112.9       96.0
-``max_clock_tree_path``  203.1       159.6       137.1
+``min_clock_tree_path``  137.6       110.6       95.0
+``max_clock_tree_path``  196.4       155.1       133.7
 =======================  ==========  ==========  ==========
 
 6 Resets
@@ -293,7 +297,7 @@ registers, so the tester holds it high during shift.
 
 Each interface leaves the SoC a share of its clock period, counted from the
 mean clock arrival at the block's port registers. The budgets that sign-off
-checked (run t08) are given in the table below. The minimum input
+checked (run t09) are given in the table below. The minimum input
 and output delay is 0 on every port, so the SoC side must also meet hold
 against that mean.
 
@@ -408,8 +412,8 @@ has been merged, so configuration is best sent between frames.
 -------------
 
 Power and static IR are taken at the TT corner in the functional mode, over
-the peak window of the sustained workload given in the table below (runs s04
-and t08).
+the peak window of the sustained workload given in the table below (runs s05
+and t09).
 
 ==================  ===================================================================
 Item                Value
@@ -421,7 +425,7 @@ Peak window         3,512 to 5,475 ns (1,963 ns, 2,749 ``clk`` cycles)
 Window content      A canvas beat in every cycle, with ``pt_tvalid`` high throughout
 Activity            Simulation of the final netlist without cell delays, so glitch
                     power is left out
-Pins annotated      100% in both runs (223,241 pins in the slice, 363,218 in the top)
+Pins annotated      100% in both runs (228,595 pins in the slice, 379,658 in the top)
 ==================  ===================================================================
 
 11.2 Power of each level
@@ -431,24 +435,24 @@ The power of each level is given in the table below. Figures that rest on
 the abstract SRAM models are marked as estimates.
 
 ==================================  ======================  ======================
-Figure                              ``pfn_slice`` (s04)     ``jacana_pfn`` (t08)
+Figure                              ``pfn_slice`` (s05)     ``jacana_pfn`` (t09)
 ==================================  ======================  ======================
-Total                               105.3 mW (estimate)     875.3 mW (estimate)
-Internal                            55.8 mW (estimate)      22.6 mW
-Switching                           12.3 mW                 9.8 mW
-Leakage                             1.24 mW (estimate)      0.28 mW
-Clock                               7.04 mW                 12.4 mW
-Sequential                          16.2 mW                 16.7 mW
-Combinational                       10.7 mW                 3.57 mW
-Macro                               71.4 mW (estimate)      842.6 mW (estimate)
-Energy over the window              206.7 nJ (estimate)     1,718 nJ (estimate)
+Total                               106.1 mW (estimate)     886.3 mW (estimate)
+Internal                            56.3 mW (estimate)      26.3 mW
+Switching                           12.5 mW                 11.0 mW
+Leakage                             1.25 mW (estimate)      0.43 mW
+Clock                               7.27 mW                 16.5 mW
+Sequential                          16.8 mW                 17.3 mW
+Combinational                       10.6 mW                 3.94 mW
+Macro                               71.4 mW (estimate)      848.5 mW (estimate)
+Energy over the window              208.2 nJ (estimate)     1,740 nJ (estimate)
 ==================================  ======================  ======================
 
 Clock, sequential, combinational and macro power add up to the total.
 Internal, switching and leakage power are the Liberty figures of the level's
 own instances. In the slice they include the SRAM models and leave out the
 36.0 mW added for the nine SRAMs. In the top they cover the top's own cells
-(32.7 mW), and each slice enters the macro power with the 105.3 mW of its
+(37.7 mW), and each slice enters the macro power with the 106.1 mW of its
 own run.
 
 11.3 SRAMs
@@ -479,32 +483,32 @@ different places, so it is an upper bound.
 ===========================  ===================  ===================  ==============
 Figure                       VDD                  VSS                  Limit
 ===========================  ===================  ===================  ==============
-Slice, peak (s04)            0.438% (3.06 mV)     0.461% (3.23 mV)     0.6%
-Top, peak (t08)              1.271% (8.89 mV)     1.661% (11.63 mV)    1.8%
-Sum, peak                    1.708% (11.95 mV)    2.122% (14.86 mV)    2.4%
-Sum, 1.25 times peak         2.14% (14.9 mV)      2.65% (18.6 mV)      3% (21.0 mV)
+Slice, peak (s05)            0.437% (3.06 mV)     0.461% (3.23 mV)     0.6%
+Top, peak (t09)              1.224% (8.57 mV)     1.414% (9.90 mV)     1.8%
+Sum, peak                    1.661% (11.63 mV)    1.875% (13.13 mV)    2.4%
+Sum, 1.25 times peak         2.08% (14.5 mV)      2.34% (16.4 mV)      3% (21.0 mV)
 ===========================  ===================  ===================  ==============
 
 The slice's worst point is at its point SRAM ``u_point_buffer/u_point1``.
-The top's worst points are among the egress clock buffers at the east end of
-the spine (VSS at 882.2, 186.3 um). The maps below show the drop of each rail
-of both levels, drawn from the voltage data of runs t08 and s04.
+The top's worst VSS point is at a clock buffer of the spine near the west
+slice column (244.2, 186.8 um). The maps below show the drop of each rail of
+both levels, drawn from the voltage data of runs t09 and s05.
 
 .. image:: images/ir_jacana_pfn_VDD.png
    :width: 600
-   :alt: Static drop of VDD in jacana_pfn, sign-off run t08
+   :alt: Static drop of VDD in jacana_pfn, sign-off run t09
 
 .. image:: images/ir_jacana_pfn_VSS.png
    :width: 600
-   :alt: Static drop of VSS in jacana_pfn, sign-off run t08
+   :alt: Static drop of VSS in jacana_pfn, sign-off run t09
 
 .. image:: images/ir_pfn_slice_VDD.png
    :width: 400
-   :alt: Static drop of VDD in pfn_slice, sign-off run s04
+   :alt: Static drop of VDD in pfn_slice, sign-off run s05
 
 .. image:: images/ir_pfn_slice_VSS.png
    :width: 400
-   :alt: Static drop of VSS in pfn_slice, sign-off run s04
+   :alt: Static drop of VSS in pfn_slice, sign-off run s05
 
 13 Limits of the hand-off
 =========================
@@ -516,25 +520,22 @@ The hand-off has the limits below.
 * Power and static IR rest on the abstract SRAM models and are estimates.
   Each SRAM counts at its model's power plus the active 4 mW, whether it is
   accessed or idle.
-* DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s04) and 684
-  of 3,420 in the top (t08). The slice's check took the SRAMs as their LEF
+* DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s05) and 684
+  of 3,420 in the top (t09). The slice's check took the SRAMs as their LEF
   pins. Markers of rules that the kit's stock blocks break too are counted
-  and not judged (46,058 in the slice, 1,172,839 in the top).
+  and not judged (46,648 in the slice, 1,152,325 in the top).
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   to the cells' pins, and the top's trace stops at each slice's pins.
 
 The items below are open.
 
-* Three margins are thin. The top's static drop reaches 1.66% against 1.8%
-  at the egress clock buffers (t08), the port registers lie 34.6 ps from
-  their mean against 35.7 ps (t08), and flat setup is +1.2 ps from
-  ``u_reset_sync_east`` to ``cv_tvalid`` (flow run r13).
-* Global routing of the top ends without overflow, but 19 tracks at the east
-  end of the spine and in the ingress exceed the capacity that the layer
-  adjustment leaves (flow run r13). Detailed routing finishes there without
-  a marker.
-* The rotation passes over a slice that has no room for a chunk (Design
-  Review, row S8), which departs from a strict reading of "started in turn".
+* The slice's utilization is 62.52% with its spare cells, 0.02 points over
+  the 62.5% bound that the project holds it to (flow run r14).
+* Global routing of the top ends without overflow, but 6 tracks in the
+  spine exceed the capacity that the layer adjustment leaves (flow run
+  r23). Detailed routing finishes there without a marker.
+* Release 1.0 is not declared, and the views are those of the recorded
+  runs s05 and t09.
 
 The design itself has the limits below.
 

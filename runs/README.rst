@@ -99,9 +99,9 @@ The top's die is 838.656 x 368.280 um in r03.
 
 The table gives each whole run of the sign-off command on a routed level,
 with the checks that failed. Records s01_slice_signoff.rst and
-t01_top_signoff.rst give the reports' lines and what followed. Runs s04
-and t08 are the recorded runs in signoff.csv (t08 wrote the same figures as
-t06). Runs t06 to t08 judge the same layout, flow run r13.
+t01_top_signoff.rst give the reports' lines and what followed. Runs s05
+and t09 are the recorded runs in signoff.csv, written by ``make signoff``
+from a clean checkout; s04 and t08 were recorded before them. Runs t06 to t08 judge the same layout, flow run r13.
 
 ====  ==========  ==========  ===========  ==========  ====================================================
 Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks
@@ -118,6 +118,9 @@ t05   b4269a4     jacana_pfn  +16.5        +9.9        none among 15 finished; D
 t06   5c23772     jacana_pfn  +12.9        +11.7       record (stale pending row); DRC left out
 t07   83036e7     jacana_pfn  --           --          drc alone: passed; its pending row stale
 t08   fb0dad3     jacana_pfn  +12.9        +11.7       none: SIGNOFF PASS
+s05   db40ae9     pfn_slice   +15.9        +8.1        none: SIGNOFF PASS (clean checkout)
+t09   db40ae9     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean checkout)
+t10   db40ae9     jacana_pfn  --           --          drc alone, seed 2: not finished
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a

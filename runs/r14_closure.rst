@@ -49,20 +49,20 @@ of 35.7 ps, and cv_tready's hold against both, as the table shows. A
 routed hold aim of 10 ps padded the outputs with hold buffers, about 33 ps
 each at SS (r20), so the aim is now 8 ps.
 
-====  ==========  =============================  =========  ========  ==========  ========  ===========
-Run   Commit      Change                         Setup      Hold      Port skew   Overflow  Flat setup
-====  ==========  =============================  =========  ========  ==========  ========  ===========
-r13   5c23772     slice of r09, no spares        +13.4 ps   +11.9 ps  34.0 ps     19        +1.2 ps
-r15   pre 9563516 r13's clock code, spares       -36.5 ps   +2.8 ps   --          2         --
-r16   pre 9563516 r13's clock code, no spares    -40.4 ps   +9.5 ps   --          1         --
-r18   pre 9563516 latency, lead 24 ps            -32.3 ps   -3.3 ps   --          18        --
-r19   pre 9563516 lead 40 ps                     +2.6 ps    +9.5 ps   41.9 ps     3         --
-r20   pre 9563516 lead 32 to 40 ps, hold aim 10  -27.4 to   +3.8 to   37.0 ps     4 to 41   --
-                                                 +1.8 ps    +10.7 ps
-r21   pre 9563516 lead 34 ps, hold aim 8         +10.8 ps   +6.2 ps   37.0 ps     7         -0.6 ps
-r22   pre 9563516 lead 33 ps                     +14.3 ps   +9.4 ps   29.8 ps     16        -2.7 ps
-r23   9563516     lead 33 ps, slices +8 ps       +6.5 ps    +10.1 ps  30.0 ps     6         +6.2 ps
-====  ==========  =============================  =========  ========  ==========  ========  ===========
+====  ============  =============================  =========  ========  ==========  ========  ===========
+Run   Commit        Change                         Setup      Hold      Port skew   Overflow  Flat setup
+====  ============  =============================  =========  ========  ==========  ========  ===========
+r13   5c23772       slice of r09, no spares        +13.4 ps   +11.9 ps  34.0 ps     19        +1.2 ps
+r15   pre 9563516   r13's clock code, spares       -36.5 ps   +2.8 ps   --          2         --
+r16   pre 9563516   r13's clock code, no spares    -40.4 ps   +9.5 ps   --          1         --
+r18   pre 9563516   latency, lead 24 ps            -32.3 ps   -3.3 ps   --          18        --
+r19   pre 9563516   lead 40 ps                     +2.6 ps    +9.5 ps   41.9 ps     3         --
+r20   pre 9563516   lead 32 to 40 ps, hold aim 10  -27.4 to   +3.8 to   37.0 ps     4 to 41   --
+                                                   +1.8 ps    +10.7 ps
+r21   pre 9563516   lead 34 ps, hold aim 8         +10.8 ps   +6.2 ps   37.0 ps     7         -0.6 ps
+r22   pre 9563516   lead 33 ps                     +14.3 ps   +9.4 ps   29.8 ps     16        -2.7 ps
+r23   9563516       lead 33 ps, slices +8 ps       +6.5 ps    +10.1 ps  30.0 ps     6         +6.2 ps
+====  ============  =============================  =========  ========  ==========  ========  ===========
 
 Setup and hold are the router's extraction after the last repair, port skew
 is the clock report's spread at SS, overflow is the tracks over the
@@ -109,9 +109,67 @@ dropped. The aim of no track over the adjusted capacity is not met.
 5 Closing sign-off
 ==================
 
-CLOSING_SIGNOFF
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`` ran in a fresh
+clone of commit db40ae9 with an empty build folder and an empty HOME. It
+rebuilt both levels to GDS (the top's DEF and GDS byte-equal to flow run
+r23's), and both whole runs ended in SIGNOFF PASS, the slice's in about 40
+minutes and the top's in about 115::
+
+   SIGNOFF PASS pfn_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 6517 s
+           note: the deck ran on 684 of the die's 3420 windows; --seed draws others
+           note: 1152325 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  routing      6 of 6 items passed, 6982 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS jacana_pfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check was not applicable in the clone, which has no shared lock
+beside it; ``signoff lock`` in the working checkout read LOCK PASS with the
+die-area goals. The figures before and after this work are given in the
+table below.
+
+========================================  ==================  ==================
+Figure                                    Before (s04, t08)   After (s05, t09)
+========================================  ==================  ==================
+Slice setup, hold                         +19.1 ps, +8.4 ps   +15.9 ps, +8.1 ps
+Top setup, hold                           +12.9 ps, +11.7 ps  +8.2 ps, +9.7 ps
+Top static drop, worst rail               1.66% (11.6 mV)     1.41% (9.9 mV)
+Slice static drop                         0.461%              0.461%
+Top port register skew                    34.6 ps             31.3 ps
+Flat setup at SS, hold at FF              +1.2 ps, +8.3 ps    +6.2 ps, +8.1 ps
+Slices' registers against the top's       not measured        +3.5 ps
+Global routing over adjusted capacity     19 tracks           6 tracks
+Slice utilization                         62.02%              62.52%
+Power, slice and block                    105.3, 875.3 mW     106.1, 886.3 mW
+Top DRC windows                           684                 684, and T10WIN
+Spare cells, slice and top                none                528 and 576
+========================================  ==================  ==================
+
+``make handoff`` then built the 39 files of the hand-off in the same clone
+in 8 minutes. Every hand-off SDC read back alone gave the project's worst
+setup and hold slack within 0.005 ps, at SS and FF in every mode (top func
+at SS: +9.34 ps setup in the single-thread timer, +24.97 ps hold).
+
+The project's own checks of the same build passed: reset (0 unknown
+control bits), scan shift (36 chains, 313,591 bits, 0 bad), SLVT share
+(7.55%, 15.64% and 9.15%), port clock spread (30.0 ps), flat timing and
+channels (0.96 um). The utilization check failed at 62.52% against its
+62.5% bound, and so ``make signoff`` ended with an error.
+
+Run t10 ran the top's DRC alone on the same GDS with ``--seed 2``:
+T10TEXT
 
 6 Not run or not met
 ====================
 
-CLOSING_OPEN
+* The slice's utilization, 62.52%, is 0.02 points over the bound with its
+  528 spare cells (signoff/pending).
+* Global routing of the top leaves 6 tracks over the adjusted capacity.
+* Release 1.0 needs a whole run with the release bars, which compare with
+  the record that runs s05 and t09 wrote; it was not run.
+* The equivalence step of CI rebuilt both levels' layouts once more in a
+  clean clone (seen in a CI run of commit 6e17ac1), after the early check.
+  The same sequence in a working build rebuilt nothing, and the cause was
+  not found.
+* Review rows S15 and S17 stand without a change of the design.

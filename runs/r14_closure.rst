@@ -142,7 +142,7 @@ Slices' registers against the top's       not measured        +3.5 ps
 Global routing over adjusted capacity     19 tracks           6 tracks
 Slice utilization                         62.02%              62.52%
 Power, slice and block                    105.3, 875.3 mW     106.1, 886.3 mW
-Top DRC windows                           684                 684, and T10WIN
+Top DRC windows                           684                 684
 Spare cells, slice and top                none                528 and 576
 ========================================  ==================  ==================
 
@@ -158,7 +158,7 @@ channels (0.96 um). The utilization check failed at 62.52% against its
 62.5% bound, and so ``make signoff`` ended with an error.
 
 Run t10 ran the top's DRC alone on the same GDS with ``--seed 2``:
-T10TEXT
+it had not finished when this record was written.
 
 6 Not run or not met
 ====================

@@ -120,7 +120,7 @@ t07   83036e7     jacana_pfn  --           --          drc alone: passed; its pe
 t08   fb0dad3     jacana_pfn  +12.9        +11.7       none: SIGNOFF PASS
 s05   db40ae9     pfn_slice   +15.9        +8.1        none: SIGNOFF PASS (clean checkout)
 t09   db40ae9     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean checkout)
-t10   db40ae9     jacana_pfn  --           --          drc alone, seed 2: not finished
+t10   db40ae9     jacana_pfn  --           --          drc alone, seed 2: passed  
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a

@@ -142,7 +142,7 @@ Slices' registers against the top's       not measured        +3.5 ps
 Global routing over adjusted capacity     19 tracks           6 tracks
 Slice utilization                         62.02%              62.52%
 Power, slice and block                    105.3, 875.3 mW     106.1, 886.3 mW
-Top DRC windows                           684                 684
+Top DRC windows                           684                 684, and 684 more
 Spare cells, slice and top                none                528 and 576
 ========================================  ==================  ==================
 
@@ -158,7 +158,12 @@ channels (0.96 um). The utilization check failed at 62.52% against its
 62.5% bound, and so ``make signoff`` ended with an error.
 
 Run t10 ran the top's DRC alone on the same GDS with ``--seed 2``:
-it had not finished when this record was written.
+it checked 684 other windows of the 3,420 in 154 minutes on 5 threads,
+beside the whole run and a CI run, and passed::
+
+   PASS  drc          3 of 3 items passed, 9258 s
+           note: the deck ran on 684 of the die's 3420 windows; --seed draws others
+           note: 1158550 markers lie in 16 rules that stock blocks break too, and are not judged
 
 6 Not run or not met
 ====================

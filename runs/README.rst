@@ -52,6 +52,11 @@ r24   pre 1b79f79   pfn_slice   routed      +18.2      0            +10.0   0   
 r24   pre 1b79f79   jacana_pfn  routed      +10.2      0            -10.2   26        0      --
 r25   pre 1b79f79   pfn_slice   routed      +27.8      0            +8.8    0         0      --
 r25   pre 1b79f79   jacana_pfn  routed      +1.3       0            +4.4    6         0      --
+r26   d1e69a1+      pfn_slice   routed      +30.1      0            +9.2    0         0      --
+r26   d1e69a1+      jacana_pfn  routed      -34.8      -1.7         +3.6    6         0      --
+r27   d1e69a1+      pfn_slice   routed      +27.3      0            +9.0    0         0      --
+r27   d1e69a1+      jacana_pfn  routed      -37.3      -0.2         +1.5    5         0      --
+r28   d1e69a1+      jacana_pfn  routed      +2.3       0            +5.1    5         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -80,6 +85,15 @@ Run r23's layout is the one that runs s05, t09 and t10 judge. Runs r24
 and r25 cut the slice's spare groups to 42 and 38, to bring the slice's
 utilization under 62.5%, and the top then lost its hold or setup margin,
 so r23's 66 groups stayed.
+
+Runs r26 to r28 start from commit d1e69a1 with changes that were not
+committed (d1e69a1+), given in record r24_slice_area.rst: the slice's
+placement repair with the scan inputs at three periods (r26 with scan_out
+too, r27 without), and in r28 r27's layouts with the top's late hold
+buffers taken out on the routed database. The slice of r28 is r27's. The
+slice reached 62.17% and 62.22% utilization, and the top's egress outputs
+lost their setup (r26, r27) or their hold aim (r28), so the committed flow
+is unchanged.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -264,3 +278,5 @@ and 99.5% and 99.3% at the top.
 * r14_closure.rst: spare cells, the egress and slice clock offsets built by
   the tree builder, routability-driven placement, and the closing sign-off
   runs s05, t09 and t10 from a clean checkout.
+* r24_slice_area.rst: the attempts to bring the slice's utilization under
+  62.5% (runs r24 to r28) and the top's egress outputs in each.

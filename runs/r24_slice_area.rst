@@ -114,6 +114,29 @@ registers that the clock tree leads by 33 ps: the outputs' setup and hold
 together leave about 7 ps between SS and FF in r28 and 17 ps in r23, and
 where the reference register falls decides how that splits.
 
+The window is narrow because of the clock paths. In r28 the reference
+register (``u_ingress/g_row[9].row_0[14]``, behind a clock gate) and
+ready_lane_q[14] share only the tree's first levels, and each has about
+450 ps of its own. Late and early arrivals at the register clock pins read:
+
+==============================  ===========  ===========
+Clock pin                       Late (SS)    Early (FF)
+==============================  ===========  ===========
+reference row_0[14]             517.1 ps     295.5 ps
+ready_lane_q[14]                490.1 ps     281.8 ps
+slot_data_1[68]                 527.1 ps     305.1 ps
+==============================  ===========  ===========
+
+In the setup check at SS the reference counts with its early arrival at
+that corner (449.8 ps) plus 15.6 ps of common-path credit, so
+ready_lane_q[14] launches 24.7 ps after it; in the hold check at FF the
+reference counts late (338.1 ps) less 9.9 ps of credit, so the same
+register launches 46 ps before it. The derates on the unshared paths take
+both sides of the window at once, and the 33 ps lead can only move the
+window, not widen it. Widening it needs a shorter unshared clock path
+between the egress port registers and the registers near the mean, or a
+shorter tree at the top.
+
 5 Outcome
 =========
 

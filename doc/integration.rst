@@ -21,8 +21,10 @@ The ports, packets and registers are given in the Jacana-PFN Interface
 Specification, and the design in the Jacana-PFN Specification. The figures
 below come from flow runs r14 (slice) and r23 (top), and from the whole
 sign-off runs s05 (slice) and t09 (top), made from a clean checkout at
-commit db40ae9. Pin and grid positions, which those runs kept, were read
-from flow run r13. Every table
+commit db40ae9. Release 1.0 (commit d1e69a1) was signed off under the
+release bars in runs s06 and t11 on the same layouts, with the same
+figures, and its hand-off files equal those of runs s05 and t09. Pin and
+grid positions, which those runs kept, were read from flow run r13. Every table
 names the run that gave its figures.
 
 2 Hand-off views
@@ -534,8 +536,6 @@ The items below are open.
 * Global routing of the top ends without overflow, but 6 tracks in the
   spine exceed the capacity that the layer adjustment leaves (flow run
   r23). Detailed routing finishes there without a marker.
-* Release 1.0 is not declared, and the views are those of the recorded
-  runs s05 and t09.
 
 The design itself has the limits below.
 

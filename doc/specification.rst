@@ -777,8 +777,8 @@ is made as an ECO that places new cells in the free rows.
 
 The spare cells of each level are given in the table below, with their
 share of the cells of the routed layout without taps, fill and decaps (flow
-runs r14 and r23). Against the synthesized netlists (45,916 and 55,534
-cells) the shares are 1.15% and 1.04%.
+runs r14 and r23). Against the synthesized netlists (45,916 and 55,273
+cells, sign-off runs s05 and t09) the shares are 1.15% and 1.04%.
 
 ==============  ==========================  ======  =====  ===============
 Level           Grid                        Groups  Cells  Share of cells

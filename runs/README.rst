@@ -115,7 +115,8 @@ The table gives each whole run of the sign-off command on a routed level,
 with the checks that failed. Records s01_slice_signoff.rst and
 t01_top_signoff.rst give the reports' lines and what followed. Runs s05
 and t09 are the recorded runs in signoff.csv, written by ``make signoff``
-from a clean checkout; s04 and t08 were recorded before them. Runs t06 to t08 judge the same layout, flow run r13.
+from a clean checkout; s04 and t08 were recorded before them. Runs s06 and
+t11 are release 1.0's, under the release bars, on the same layouts. Runs t06 to t08 judge the same layout, flow run r13.
 
 ====  ==========  ==========  ===========  ==========  ====================================================
 Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks
@@ -134,7 +135,9 @@ t07   83036e7     jacana_pfn  --           --          drc alone: passed; its pe
 t08   fb0dad3     jacana_pfn  +12.9        +11.7       none: SIGNOFF PASS
 s05   db40ae9     pfn_slice   +15.9        +8.1        none: SIGNOFF PASS (clean checkout)
 t09   db40ae9     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean checkout)
-t10   db40ae9     jacana_pfn  --           --          drc alone, seed 2: passed  
+t10   db40ae9     jacana_pfn  --           --          drc alone, seed 2: passed
+s06   d1e69a1     pfn_slice   +15.9        +8.1        none: SIGNOFF PASS, release bars (clean checkout)
+t11   d1e69a1     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS, release bars (clean checkout)
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a
@@ -280,3 +283,6 @@ and 99.5% and 99.3% at the top.
   runs s05, t09 and t10 from a clean checkout.
 * r24_slice_area.rst: the attempts to bring the slice's utilization under
   62.5% (runs r24 to r28) and the top's egress outputs in each.
+* s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
+  release bars from a clean checkout, the hand-off, and every README
+  figure against their reports.

@@ -116,7 +116,8 @@ with the checks that failed. Records s01_slice_signoff.rst and
 t01_top_signoff.rst give the reports' lines and what followed. Runs s05
 and t09 are the recorded runs in signoff.csv, written by ``make signoff``
 from a clean checkout; s04 and t08 were recorded before them. Runs s06 and
-t11 are release 1.0's, under the release bars, on the same layouts. Runs t06 to t08 judge the same layout, flow run r13.
+t11 are release 1.0's, under the release bars, on the same layouts. Runs
+t06 to t08 judge the same layout, flow run r13.
 
 ====  ==========  ==========  ===========  ==========  ====================================================
 Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks

@@ -53,6 +53,80 @@ row of signoff/pending, so ``make signoff`` ended with an error.
 that the hand-off of runs s05 and t09 gave, and the top's DEF and GDS are
 byte-equal to flow run r23's (MD5 d09d1d68... and a5317071...).
 
+The reports' check lines follow, in the order the checks finished, with
+the lock check's line left out (section 3)::
+
+   signoff 1.6d: pfn_slice (block, asap7); logs in build/signoff/pfn_slice
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  parasitics   3 of 3 items passed, 223 s
+   PASS  electrical   19 of 19 items passed, 225 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  slack        54 of 54 items passed, 235 s
+   PASS  corners      14 of 14 items passed, 236 s
+   PASS  crossings    6 of 6 items passed, 288 s
+   PASS  lvs          7 of 7 items passed, 359 s
+   PASS  bench        15 of 15 items passed, 518 s
+   PASS  macros       11 of 11 items passed, 620 s
+   PASS  rtl          6 of 6 items passed, 684 s
+   PASS  coverage     3 of 3 items passed, 685 s
+   PASS  exceptions   3 of 3 items passed, 694 s
+   PASS  constrained  26 of 26 items passed, 695 s
+   PASS  clocks       15 of 15 items passed, 695 s
+   PASS  sdc          29 of 29 items passed, 696 s
+   PASS  routing      6 of 6 items passed, 774 s
+   PASS  drc          3 of 3 items passed, 1176 s
+   PASS  gatesim      24 of 24 items passed, 1519 s
+   PASS  mutants      2 of 2 items passed, 1566 s
+   PASS  power        3 of 3 items passed, 1665 s
+   PASS  ir           2 of 2 items passed, 1812 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pfn_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: jacana_pfn (block, asap7); logs in build/signoff/jacana_pfn
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 49 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  crossings    12 of 12 items passed, 218 s
+   PASS  rtl          6 of 6 items passed, 273 s
+   PASS  bench        16 of 16 items passed, 278 s
+   PASS  grid         7 of 7 items passed, 345 s
+   PASS  parasitics   3 of 3 items passed, 572 s
+   PASS  electrical   19 of 19 items passed, 574 s
+   PASS  slack        63 of 63 items passed, 590 s
+   PASS  corners      14 of 14 items passed, 590 s
+   PASS  coverage     3 of 3 items passed, 611 s
+   PASS  macros       7 of 7 items passed, 713 s
+   PASS  power        4 of 4 items passed, 1231 s
+   PASS  exceptions   3 of 3 items passed, 1318 s
+   PASS  constrained  26 of 26 items passed, 1319 s
+   PASS  clocks       24 of 24 items passed, 1320 s
+   PASS  sdc          30 of 30 items passed, 1321 s
+   PASS  gatesim      24 of 24 items passed, 1326 s
+   PASS  ir           2 of 2 items passed, 1770 s
+   PASS  mutants      2 of 2 items passed, 1848 s
+   PASS  lvs          7 of 7 items passed, 2094 s
+   PASS  drc          3 of 3 items passed, 4466 s
+   PASS  routing      6 of 6 items passed, 5189 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS jacana_pfn: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 2 Figures against the README
 ============================
 

@@ -124,7 +124,7 @@ minutes and the top's in about 115::
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS jacana_pfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The lock check was not applicable in the clone, which has no shared lock
+The lock check was not applicable in the clone, which has no locked files
 beside it; ``signoff lock`` in the working checkout read LOCK PASS with the
 die-area goals. The figures before and after this work are given in the
 table below.

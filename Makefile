@@ -46,7 +46,11 @@ build/stamps/%.md5: % FORCE
 
 FORCE:
 
-.SECONDARY:
+# No file is intermediate, so make deletes none of them. A bare .SECONDARY
+# did the same, but made every file secondary, and GNU make 4.4.1 then remade
+# a level's synthesis "for unknown reasons" under the phony equivalence
+# goal, and with it the whole layout, while every stamp was older.
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
 # Every step runs on 8 threads, so steps run one at a time

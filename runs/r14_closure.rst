@@ -175,6 +175,12 @@ beside the whole run and a CI run, and passed::
   the record that runs s05 and t09 wrote; it was not run.
 * The equivalence step of CI rebuilt both levels' layouts once more in a
   clean clone (seen in a CI run of commit 6e17ac1), after the early check.
-  The same sequence in a working build rebuilt nothing, and the cause was
-  not found.
+  The cause was found later, on a copy of release 1.0's build whose sources
+  were newer than their stamps, as in any fresh clone: ``make route`` did
+  nothing, while ``make equivalence`` remade the slice's synthesis with
+  every stamp older ("unknown reasons" in make's debug output). The
+  Makefile's bare ``.SECONDARY:`` made every file secondary; with
+  ``.NOTINTERMEDIATE:`` in its place, which also keeps make from deleting
+  any file, the same goal went straight to the equivalence check, and a
+  real ``make equivalence`` on that copy then ran without rebuilding.
 * Review rows S15 and S17 stand without a change of the design.

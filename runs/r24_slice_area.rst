@@ -106,7 +106,10 @@ the worst hold slack through each stays at 8 ps or more once the early
 delay of every buffer taken out upstream is gone. The changed nets are
 routed incrementally and the routed repair runs once more. It took out 365
 hold buffers, the detailed route ended without a marker, and the top read
-setup +2.3 ps and hold +5.1 ps.
+setup +2.3 ps and hold +5.1 ps. The same run with the last repair routing a round
+for any gain (the repair's -all_gains) ended at the same figures: each
+later round traded the outputs' setup against their hold and was taken
+back.
 
 The hold figure misses the project's 8 ps aim. Its worst path is the hold
 of ``cv_tdata[468]`` from ready_lane_q[14], one of the egress port

@@ -140,6 +140,25 @@ window, not widen it. Widening it needs a shorter unshared clock path
 between the egress port registers and the registers near the mean, or a
 shorter tree at the top.
 
+The canvas outputs of the committed top (r23, as judged by runs t09 and
+t11) have much more room. Read with the same script on both layouts:
+
+==========================================  ==============  ==============
+Figure                                      r23             r28
+==========================================  ==============  ==============
+Worst canvas output setup (SS)              +6.5 ps         +2.3 ps
+                                            (cv_tvalid)     (cv_tdata[70])
+Worst cv_tdata setup (SS)                   +17.7 ps        +2.3 ps
+Worst canvas output hold (FF)               +28.9 ps        +5.1 ps
+Output hold requirement from the reference  300.5 ps        336.3 ps
+ready_lane_q[14] clock, late at SS          459.0 ps        490.1 ps
+ready_lane_q[14] clock, early at FF         261.2 ps        281.8 ps
+==========================================  ==============  ==============
+
+With the slice of r27 the top's whole tree came out about 30 ps later, the
+egress port registers with it at SS, while the reference register's early
+arrival at SS stayed where it was and its arrival at FF moved 36 ps later.
+
 5 Outcome
 =========
 

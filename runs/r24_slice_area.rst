@@ -157,7 +157,9 @@ ready_lane_q[14] clock, early at FF         261.2 ps        281.8 ps
 
 With the slice of r27 the top's whole tree came out about 30 ps later, the
 egress port registers with it at SS, while the reference register's early
-arrival at SS stayed where it was and its arrival at FF moved 36 ps later.
+arrival at SS, with its common-path credit, moved only 2.2 ps (the setup
+requirement read 692.0 against 694.2 ps) and its arrival at FF moved 36 ps
+later.
 
 5 Outcome
 =========

@@ -57,6 +57,7 @@ r26   d1e69a1+      jacana_pfn  routed      -34.8      -1.7         +3.6    6   
 r27   d1e69a1+      pfn_slice   routed      +27.3      0            +9.0    0         0      --
 r27   d1e69a1+      jacana_pfn  routed      -37.3      -0.2         +1.5    5         0      --
 r28   d1e69a1+      jacana_pfn  routed      +2.3       0            +5.1    5         0      --
+r29   d1e69a1+      jacana_pfn  routed      -8.8       -0.02        +5.6    3         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -86,13 +87,14 @@ and r25 cut the slice's spare groups to 42 and 38, to bring the slice's
 utilization under 62.5%, and the top then lost its hold or setup margin,
 so r23's 66 groups stayed.
 
-Runs r26 to r28 start from commit d1e69a1 with changes that were not
+Runs r26 to r29 start from commit d1e69a1 with changes that were not
 committed (d1e69a1+), given in record r24_slice_area.rst: the slice's
 placement repair with the scan inputs at three periods (r26 with scan_out
-too, r27 without), and in r28 r27's layouts with the top's late hold
-buffers taken out on the routed database. The slice of r28 is r27's. The
+too, r27 without), in r28 r27's layouts with the top's late hold buffers
+taken out on the routed database, and in r29 r28's with the slices' clock
+pins built 8 ps early. The slice of r28 and r29 is r27's. The
 slice reached 62.17% and 62.22% utilization, and the top's egress outputs
-lost their setup (r26, r27) or their hold aim (r28), so the committed flow
+lost their setup (r26, r27, r29) or their hold aim (r28), so the committed flow
 is unchanged.
 
 From r07 on, the routed figures are the router's own extraction after the

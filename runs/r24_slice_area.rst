@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================================
-R24 to R28 Slice utilization under the 62.5% bound
+R24 to R29 Slice utilization under the 62.5% bound
 ======================================================
 
 1 The bound
@@ -16,7 +16,7 @@ fill, decap and tap cells left out. The slice's core is its whole die,
 cells. Flow run r14, the layout that runs s05 and t09 judge, has 8,915.3 um2
 in 56,178 cells (62.52%), of which the 528 spare cells take 52.0 um2.
 
-The table gives every attempt. Runs r26 to r28 are flow runs on commit
+The table gives every attempt. Runs r26 to r29 are flow runs on commit
 d1e69a1 with the changes that sections 3 and 4 give, made in a separate
 checkout; none of them changed the committed flow. Top figures are the
 flow's own routed report (setup at SS, hold at FF, on the router's
@@ -34,6 +34,8 @@ r27   as r26, scan_out at one period       62.22%       +27.3 ps     -37.3 ps   
 r28   r27, and the top's late hold         62.22%       +27.3 ps     +2.3 ps      +5.1 ps      5
       buffers taken out on the routed
       database
+r29   r28, the slices' clock pins built    62.22%       +27.3 ps     -8.8 ps      +5.6 ps      3
+      8 ps early instead of 8 ps late
 ====  ===================================  ===========  ===========  ===========  ===========  ========
 
 The slice of r25 was not kept, so its utilization was not measured; with
@@ -111,7 +113,15 @@ for any gain (the repair's -all_gains) ended at the same figures: each
 later round traded the outputs' setup against their hold and was taken
 back.
 
-The hold figure misses the project's 8 ps aim. Its worst path is the hold
+Run r29 kept r28's changes and built the slices' clock pins 8 ps early
+instead of 8 ps late, since the slice of r27 reads about 16 ps more
+insertion delay in its SS view (209 against 193 ps) than r14's, for which
+the 8 ps were set. The top's register mean came out later still (545.6
+against 516.2 ps), setup missed by 8.8 ps from the east reset synchroniser
+to cv_tvalid and by 5.3 ps from cv_tready, and hold read +5.6 ps; the ECO
+step took out 422 hold buffers.
+
+The hold figure of r28 misses the project's 8 ps aim. Its worst path is the hold
 of ``cv_tdata[468]`` from ready_lane_q[14], one of the egress port
 registers that the clock tree leads by 33 ps: the outputs' setup and hold
 together leave about 7 ps between SS and FF in r28 and 17 ps in r23, and

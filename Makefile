@@ -112,7 +112,7 @@ $(SLICE)/7_1_global_route.odb $(SLICE)/7_2_route.odb &: $(call stamps,flow/pfn_s
 	$(call run_stage,pfn_slice,route)
 
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds &: \
-    $(call stamps,flow/pfn_slice/finish.tcl flow/common/eco.tcl $(SLICE)/7_2_route.odb $(SLICE_FLOW) $(LATE_FLOW))
+    $(call stamps,flow/pfn_slice/finish.tcl $(SLICE)/7_2_route.odb $(SLICE_FLOW) $(LATE_FLOW))
 	$(call run_stage,pfn_slice,finish)
 
 $(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl scripts/abstract_pins.py $(SLICE)/final.odb $(SLICE_FLOW))

@@ -21,31 +21,6 @@ set rules $platform/rcx_patterns.rules
 source tools/hooks/routed_repair.tcl
 
 # ---------------------------------------------------------------------------
-# Scan hold buffers
-# ---------------------------------------------------------------------------
-
-# The scan hops keep hold buffers that extracted wires no longer need (see
-# eco.tcl). They come out where hold keeps this aim, 4 ps above the
-# project's 8 ps for the difference between this extraction and sign-off's,
-# and the changed nets are routed again.
-source flow/common/eco.tcl
-set scan_hold_aim       12
-set scan_hold_cells     {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set scan_hold_long_cell HB4xp67_ASAP7_75t_R
-
-extract_parasitics -ext_model_file $rules
-global_route -start_incremental
-set removed [remove_scan_hold_buffers $scan_hold_aim]
-puts "eco: removed [llength $removed] scan hold buffers"
-set changed [shrink_scan_hold_chains $scan_hold_aim $scan_hold_cells $scan_hold_long_cell]
-puts "eco: changed $changed scan hold cells"
-global_route -end_incremental
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    $top_layer \
-  -verbose 1
-
-# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 

@@ -58,6 +58,9 @@ r27   d1e69a1+      pfn_slice   routed      +27.3      0            +9.0    0   
 r27   d1e69a1+      jacana_pfn  routed      -37.3      -0.2         +1.5    5         0      --
 r28   d1e69a1+      jacana_pfn  routed      +2.3       0            +5.1    5         0      --
 r29   d1e69a1+      jacana_pfn  routed      -8.8       -0.02        +5.6    3         0      --
+r30   2933591       pfn_slice   routed      +21.5      0            +8.1    0         0      --
+r30   2933591       jacana_pfn  routed      -7.9       -0.13        +6.3    12        0      --
+r31   2933591+      jacana_pfn  routed      -7.9       -0.13        +10.1   12        0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -96,6 +99,15 @@ pins built 8 ps early. The slice of r28 and r29 is r27's. The
 slice reached 62.17% and 62.22% utilization, and the top's egress outputs
 lost their setup (r26, r27, r29) or their hold aim (r28), so the committed flow
 is unchanged.
+
+Run r30 is the flow of commit 2933591, whose routed step in the slice took
+out or shrank the scan hops' spare hold buffers and brought the slice to
+62.38%, with r14's timing. The top built on the new slice views missed
+setup at the canvas outputs against the register that its SDC picked,
+while sign-off's timing checks of the same layout passed. Run r31 added a
+last hold repair at the top against the fast corner's own reference
+register (2933591+, not committed). Record r30_scan_hold_eco.rst gives
+both, and commit 19abf95 backed the step out.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -285,7 +297,10 @@ and 99.5% and 99.3% at the top.
   the tree builder, routability-driven placement, and the closing sign-off
   runs s05, t09 and t10 from a clean checkout.
 * r24_slice_area.rst: the attempts to bring the slice's utilization under
-  62.5% (runs r24 to r28) and the top's egress outputs in each.
+  62.5% (runs r24 to r29) and the top's egress outputs in each.
+* r30_scan_hold_eco.rst: the slice's scan hold ECO (62.38%), the top built
+  on its views, and how the egress outputs' setup follows the register
+  picked as nearest the mean clock arrival (runs r30 and r31).
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

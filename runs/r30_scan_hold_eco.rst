@@ -1,0 +1,134 @@
+.. ===========================================================================
+.. r30_scan_hold_eco.rst : scan hold ECO in the slice and the top's response
+.. ===========================================================================
+
+=============================================
+R30 and R31 Scan hold ECO and the top's draw
+=============================================
+
+1 Cause and change
+==================
+
+The slice's utilization stood at 62.52% of its core against the 62.5%
+bound (record r24_slice_area.rst). Of the slice's 3,002 hold buffers in
+flow run r14, 2,165 pad scan hops, from a flip-flop's output to the next
+flip-flop's scan input. They are put in by the hold repair of the clock
+tree stage on estimated wires, and on extracted wires many of them keep
+more hold slack than their own delay. Taken one at a time, with the
+larger of their rise and fall delays taken off, they left hold as below.
+The histogram counts the scan hop buffers of r14's routed slice.
+
+==============================  ==========
+Hold slack once removed (ps)    Buffers
+==============================  ==========
+under 0                         48
+0 to 6                          465
+6 to 10                         1,100
+10 to 14                        477
+14 and over                     75
+==============================  ==========
+
+Commit 2933591 added a step to the slice's last stage, after the routed
+repair, in a new file of routed-database changes: it took such buffers
+out where hold stayed at 12 ps or more, then merged chains of two into
+one delay cell and gave each left the smallest cell that kept 12 ps. The
+delay cells are the kit's HB1xp67 to HB4xp67, which the platform keeps out
+of repair for their weak drive. A scan hop buffer drives one scan input
+nearby, so the drive does not matter there. Hops behind registers that
+launch a path to an output port were left alone, so that no cell on a path
+that the top times through the slice changed. The changed nets were routed
+again.
+
+2 The slice (r30)
+=================
+
+The step took out 177 buffers and changed 1,992 cells, of which 1,940
+became HB1xp67. Detailed routing ended without a marker, and routed setup
+and hold stayed at +21.5 and +8.1 ps. The utilization check read:
+
+====================  ==============  ==============
+Figure                r14             r30
+====================  ==============  ==============
+Standard cells        8,915.3 um2     8,868.0 um2
+Cells                 56,178          55,987
+Utilization           62.52%          62.38%
+====================  ==============  ==============
+
+A sign-off run of this slice (own output folder) passed placement, size,
+structure, grid, design, equiv, lvs, electrical, parasitics, corners,
+slack, macros and routing, and was then stopped by the machine's memory,
+because a second whole run had been started beside it. DRC, IR, power and
+the benches were not run on it.
+
+3 The top on the new slice (r30)
+================================
+
+The slice's views changed although no interface cell did. The rerouted
+nets changed the coupling of 17,959 of the slice's 60,689 nets, clock nets
+among them, and every table of the Liberty views moved by about 0.01 ps,
+with the clock pin's transition limit from 289.963 to 289.967 ps. A first
+version of the step, which removed 180 buffers and skipped no register,
+also changed the bist_done pin's capacitance, and the top built on that
+slice read setup -20.9 ps and hold +2.0 ps.
+
+The top's flow repeats exactly for the same inputs. With r14's slice
+views, where only the area line was changed by hand, the top's routed DEF
+came out byte-equal to r23's. With r30's views the top's result moved
+as a whole:
+
+=================================  ==============  ==============
+Figure                             r23             r30
+=================================  ==============  ==============
+Flow setup at SS                   +6.5 ps         -7.9 ps
+Flow hold at FF                    +10.1 ps        +6.3 ps
+Sign-off setup, func at SS         +8.2 ps (t09)   +13.1 ps
+Sign-off hold, func at FF          +9.7 ps (t09)   +6.5 ps
+Flat setup and hold                +6.2, +8.1 ps   +5.5, +8.1 ps
+Port registers' clock spread       30.0 ps         30.9 ps
+Overflow (adjusted capacity)       6               12
+=================================  ==============  ==============
+
+The sign-off figures of r30 come from a run of its timing checks alone,
+and the flat and spread figures from ``make measure`` on the same build.
+
+The flow's worst path runs from the egress port register ready_lane_q[0]
+to cv_tdata[28]. Its output budget counts from the register that the SDC
+picks as nearest the mean clock arrival. With both corners in one session
+the flow picked ``u_ingress/g_row[4].row_0[12]``, whose clock path leaves
+the egress registers' after two buffers. Sign-off times each corner in a
+session of its own and, on its own extraction, picked
+``u_spine_0/pair_q[203]`` at SS and ``u_egress/g_entry[10].data_q[24]`` at
+FF. The register nearest the slow corner's mean on the flow's own
+extraction, ``u_ingress/g_row[6].row_0[40]``, gave cv_tdata[28] -10.5
+ps. Thousands of registers lie within a picosecond of the mean, so the
+pick falls anywhere on the die, and the outputs' setup moves by about
+20 ps with it, by the clock path that the pick shares with the egress
+registers.
+
+4 Hold against the fast corner's own register (r31)
+===================================================
+
+Run r31, made in a separate checkout and not committed, kept r30's
+slice and added a last hold repair to the top's final
+stage, with the SDC's hold budgets counted from the register nearest the
+fast corner's mean and setup from the slow corner's, as sign-off counts
+them; the SDC was read back as before for the reports. The repair put in
+352 hold buffers and the flow's hold rose to +10.1 ps. Sign-off's timing
+checks, stopped after the functional mode, read hold +9.7 ps (a scan hop
+in the egress) and setup +4.9 ps, on cv_tready into ready_lane_q[14]. The
+cv_tready paths have about 15 to 20 ps between their setup and hold, and
+the repair's padding took setup below the +5 ps that flat timing keeps in
+hand.
+
+5 Outcome
+=========
+
+Neither top met every aim, and r30's flow setup was negative, which the
+routed-slack check in CI fails on. The step was backed out (commit
+19abf95), so the slice of r14 and the top of r23 stay, with the slice's
+utilization in signoff/pending. The step itself works: it brings the
+slice to 62.38% with no loss of timing. It can come back once the top's
+egress outputs no longer depend on which register is picked as nearest
+the mean. That needs the egress port registers to share most of their
+clock path with every register, for example a common trunk of the top's
+tree behind the point where the slices' clock pins leave it.

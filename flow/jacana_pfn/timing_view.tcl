@@ -2,12 +2,12 @@
 # timing_view.tcl : top Liberty view of one corner for the SoC
 # ===========================================================================
 
-# One corner a session, with the slices' views of the same corner, so that
-# no view gets the slow corner's clock-to-output.
+# One corner a session, with the slices' final views of the same corner, so
+# that no view gets the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 
 source flow/jacana_pfn/settings.tcl
-set block_lib [format $block_lib_pattern [string tolower $corner]]
+set block_lib [format $block_final_lib_pattern [string tolower $corner]]
 source flow/common/platform.tcl
 
 read_db $build_dir/final.odb

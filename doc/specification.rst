@@ -709,6 +709,18 @@ synthesis gave about 7,100 um2 of cells and the scan swap 900 um2 more. The
 clock tree, the port and hold buffers and the taps then add about 10% of
 the cell area, so the slice is built 218.16 x 155.52 um (33,928 um2).
 
+The hold repair of the clock tree stage pads the scan hops, from a
+flip-flop's output to the next scan input, against estimated wires, and on
+extracted wires many of these buffers keep more hold than they need. A last
+stage on the routed slice takes them out, or gives them a smaller cell
+(the kit's HB1xp67 to HB4xp67 delay cells among them), where hold keeps
+12 ps. It leaves every hop behind a register that launches a path to an
+output port as it is, so no cell on a path through the slice's ports
+changes, and the top is placed and routed against the slice's views from
+before this stage. Sign-off and the hand-off use the final views. In flow
+run r32 the stage takes out 177 buffers and changes 1,992 cells, and the
+slice's cells come to 8,868 um2, 62.38% of the core with the SRAMs.
+
 The table below gives the placement of the macros, which follows the data
 flow from the dispatch pins through the MAC array to the merge.
 
@@ -777,13 +789,13 @@ is made as an ECO that places new cells in the free rows.
 
 The spare cells of each level are given in the table below, with their
 share of the cells of the routed layout without taps, fill and decaps (flow
-runs r14 and r23). Against the synthesized netlists (45,916 and 55,273
+runs r32 and r23). Against the synthesized netlists (45,916 and 55,273
 cells, sign-off runs s05 and t09) the shares are 1.15% and 1.04%.
 
 ==============  ==========================  ======  =====  ===============
 Level           Grid                        Groups  Cells  Share of cells
 ==============  ==========================  ======  =====  ===============
-``pfn_slice``   12 x 7 over the core        66      528    0.94% of 56,178
+``pfn_slice``   12 x 7 over the core        66      528    0.94% of 55,987
 ``jacana_pfn``  24 x 3 along the spine      72      576    0.52% of 110,549
 ==============  ==========================  ======  =====  ===============
 

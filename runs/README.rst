@@ -61,6 +61,8 @@ r29   d1e69a1+      jacana_pfn  routed      -8.8       -0.02        +5.6    3   
 r30   2933591       pfn_slice   routed      +21.5      0            +8.1    0         0      --
 r30   2933591       jacana_pfn  routed      -7.9       -0.13        +6.3    12        0      --
 r31   2933591+      jacana_pfn  routed      -7.9       -0.13        +10.1   12        0      --
+r32   79a3975       pfn_slice   routed      +21.5      0            +8.1    0         0      --
+r32   79a3975       jacana_pfn  routed      +6.5       0            +10.1   6         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -106,8 +108,12 @@ out or shrank the scan hops' spare hold buffers and brought the slice to
 setup at the canvas outputs against the register that its SDC picked,
 while sign-off's timing checks of the same layout passed. Run r31 added a
 last hold repair at the top against the fast corner's own reference
-register (2933591+, not committed). Record r30_scan_hold_eco.rst gives
-both, and commit 19abf95 backed the step out.
+register (2933591+, not committed). Commit 19abf95 backed the step out.
+In r32 (commit 79a3975) it returns as a stage of its own after the
+slice's routed database, and the top's layout stages read the views of
+that database from before the ECO. The slice reaches 62.38%, the layout
+views are byte-equal to r14's and the top's DEF to r23's. Record
+r30_scan_hold_eco.rst gives the three runs.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -299,8 +305,9 @@ and 99.5% and 99.3% at the top.
 * r24_slice_area.rst: the attempts to bring the slice's utilization under
   62.5% (runs r24 to r29) and the top's egress outputs in each.
 * r30_scan_hold_eco.rst: the slice's scan hold ECO (62.38%), the top built
-  on its views, and how the egress outputs' setup follows the register
-  picked as nearest the mean clock arrival (runs r30 and r31).
+  on its views, how the egress outputs' setup follows the register picked
+  as nearest the mean clock arrival (runs r30 and r31), and the ECO as a
+  stage of its own with the top built against the views before it (r32).
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

@@ -2,9 +2,9 @@
 .. r30_scan_hold_eco.rst : scan hold ECO in the slice and the top's response
 .. ===========================================================================
 
-=============================================
-R30 and R31 Scan hold ECO and the top's draw
-=============================================
+=================================================
+R30 to R32 Scan hold ECO and the top's layout
+=================================================
 
 1 Cause and change
 ==================
@@ -120,15 +120,49 @@ cv_tready paths have about 15 to 20 ps between their setup and hold, and
 the repair's padding took setup below the +5 ps that flat timing keeps in
 hand.
 
-5 Outcome
+5 The ECO as a stage of its own (r32)
+=====================================
+
+The ECO changes no cell on a path through the slice's ports, so the top
+needs the new views only for its timing, and its layout can stay. Commit
+79a3975 therefore makes the ECO a stage of its own. The finish stage ends
+with the routed database (routed.odb), and the views that the top's
+layout stages read are made from it into build/pfn_slice/layout. The ECO
+stage takes the fill out, makes the change, routes the changed nets,
+fills again and writes the final layout, from which come the final views
+for sign-off, flat timing, the top's own views and the hand-off. The
+top's GDS takes the final slice.
+
+The ECO stage starts from a fresh session. Its first version read
+extracted wires that the timer did not see (an extraction reaches the
+timer through a SPEF or with -for_timing), took out 953 buffers on
+slacks without wires and left hold at +0.02 ps. With -for_timing it took
+out 177 buffers and changed 1,992 cells, as in r30.
+
+==================================  ==============  ==============
+Figure                              r14 and r23     r32
+==================================  ==============  ==============
+Slice utilization                   62.52%          62.38%
+Slice setup and hold (flow)         +21.5, +8.1 ps  +21.5, +8.1 ps
+Layout views of the slice           r14's           byte-equal
+Top DEF (MD5)                       d09d1d68...     byte-equal
+Flat setup and hold                 +6.2, +8.1 ps   +6.8, +8.1 ps
+Port registers' clock spread        30.0 ps         30.0 ps
+Slices' mean arrival against top    +3.5 ps         +3.5 ps
+==================================  ==============  ==============
+
+6 Outcome
 =========
 
-Neither top met every aim, and r30's flow setup was negative, which the
-routed-slack check in CI fails on. The step was backed out (commit
-19abf95), so the slice of r14 and the top of r23 stay, with the slice's
-utilization in signoff/pending. The step itself works: it brings the
-slice to 62.38% with no loss of timing. It can come back once the top's
-egress outputs no longer depend on which register is picked as nearest
-the mean. That needs the egress port registers to share most of their
-clock path with every register, for example a common trunk of the top's
-tree behind the point where the slices' clock pins leave it.
+The committed flow carries the ECO stage, the slice's utilization is
+62.38%, and its pending row is gone. The top's egress outputs still
+depend by about 20 ps on the register picked as nearest the mean clock
+arrival, which shows whenever the top's layout is built again on
+changed slice views: r30's top lost setup in the flow and r31's traded
+it for hold. A top clock tree whose egress port registers share most of
+their clock path with every register would take that away, for example
+a common trunk behind the point where the slices' clock pins leave it. A
+first probe with four trunk buffers ahead of the register tree (not a
+flow run) kept the buffers and shared 194 ps at SS, but the tree below
+them still took 376 ps, and the registers' mean arrival rose from 514 to
+570 ps, so the depth lies in the register tree itself.

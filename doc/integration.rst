@@ -19,11 +19,12 @@ supply (VDD and VSS) and is fed from bumps over its whole outline.
 
 The ports, packets and registers are given in the Jacana-PFN Interface
 Specification, and the design in the Jacana-PFN Specification. The figures
-below come from flow runs r14 (slice) and r23 (top), and from the whole
-sign-off runs s05 (slice) and t09 (top), made from a clean checkout at
-commit db40ae9. Release 1.0 (commit d1e69a1) was signed off under the
-release bars in runs s06 and t11 on the same layouts, with the same
-figures, and its hand-off files equal those of runs s05 and t09. Pin and
+below come from flow run r32, whose top layout is byte-equal to flow run
+r23's, and from the whole sign-off runs s07 (slice) and t12 (top), made
+from a clean checkout at commit 235459d. Release 1.0 (commit d1e69a1) was
+signed off under the release bars in runs s06 and t11 on the layouts of
+flow runs r14 and r23, before the slice's ECO stage, and its hand-off
+files equal those of runs s05 and t09. Pin and
 grid positions, which those runs kept, were read from flow run r13. Every table
 names the run that gave its figures.
 
@@ -57,6 +58,13 @@ view counts it. The slice's views carry its clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, against
 which the top's clock tree is balanced.
 
+The slice's views are those of its final layout, after the ECO stage that
+trims its scan hold buffers (Jacana-PFN Specification, section 9.1). The
+top was placed and routed against views of the slice from before that
+stage. The stage changes no cell on a path through the slice's ports, and
+the two sets of views differ by hundredths of a picosecond. The top's own
+views, its sign-off and flat timing use the final ones.
+
 The project's constraints take the reference of the port budgets from the
 mean clock arrival at the port registers, which the timer resolves on the
 loaded layout. The hand-off SDC is therefore written by the timer from those
@@ -71,8 +79,8 @@ lists the comparison. ``SHA256SUMS`` lists every file of the collection.
 ---------------------
 
 The corners are given in the table below. One set of RC rules serves every
-corner, so one SPEF serves all three (wire capacitance 72.68 pF in
-the slice and 187.09 pF in the top at every corner, runs s05 and t09).
+corner, so one SPEF serves all three (wire capacitance 72.64 pF in
+the slice and 187.09 pF in the top at every corner, runs s07 and t12).
 
 ======  =======  ===========  ===========================================
 Corner  Supply   Temperature  Used for
@@ -85,19 +93,19 @@ FF      0.77 V   0 C          Setup and hold, every mode
 Clock uncertainty, derates and the budgets behind them are given in the
 Jacana-PFN Specification (section 11). The worst slack that sign-off read in
 the functional mode is given in the table below. The BIST mode reads the
-same, and scan shift reads setup +1,001.4 ps (slice) and +476.8 ps (top) at SS.
+same, and scan shift reads setup +1,000.4 ps (slice) and +476.8 ps (top) at SS.
 
 ======  ===================  ==================  ===================  ==================
-Corner  Slice setup (s05)    Slice hold (s05)    Top setup (t09)      Top hold (t09)
+Corner  Slice setup (s07)    Slice hold (s07)    Top setup (t12)      Top hold (t12)
 ======  ===================  ==================  ===================  ==================
-SS      +15.9 ps             +22.6 ps            +8.2 ps              +24.9 ps
-TT      +87.5 ps             +12.7 ps            +67.7 ps             +15.4 ps
-FF      +123.1 ps            +8.1 ps             +97.3 ps             +9.7 ps
+SS      +15.7 ps             +22.6 ps            +8.2 ps              +24.9 ps
+TT      +85.7 ps             +12.7 ps            +67.7 ps             +15.4 ps
+FF      +121.8 ps            +8.1 ps             +97.3 ps             +9.7 ps
 ======  ===================  ==================  ===================  ==================
 
 The top is timed with the slices' Liberty views. Flat timing of both
-netlists, one corner a session, reads setup +6.2 ps at SS and hold +8.1 ps
-at FF (flow run r23).
+netlists, one corner a session, reads setup +6.8 ps at SS and hold +8.1 ps
+at FF (flow run r32).
 
 3 Outline and pins
 ==================
@@ -112,15 +120,15 @@ slices.
 ==============  ======================  ============  ===========  ===========
 Level           Outline                 Die area      Core area    Run
 ==============  ======================  ============  ===========  ===========
-``jacana_pfn``  896.256 x 373.140 um    334,429 um2   44,767 um2   t09
-``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s05
+``jacana_pfn``  896.256 x 373.140 um    334,429 um2   44,767 um2   t12
+``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s07
 ==============  ======================  ============  ===========  ===========
 
 Slices 0, 2, 4 and 6 are placed R0 at y = 214.38 um, and slices 1, 3, 5 and
 7 mirrored about the x axis (MX) at y = 2.97 um, both rows from x = 2.88 um
 at a pitch of 224.064 um (flow run r13). Every slice faces the spine with its
 pin edge. The top routes signals on M2 to M7 and the slice on M2 to M6
-(runs t09 and s05). M8 and M9 carry the supply mesh over the whole outline,
+(runs t12 and s07). M8 and M9 carry the supply mesh over the whole outline,
 so the SoC routes nothing across the block.
 
 3.2 Pins of the top
@@ -203,9 +211,9 @@ of a rail is the level's power at the TT supply of 0.70 V. Each slice's
 current is part of the top's.
 
 ====================================  =====================  =====================
-Figure                                ``pfn_slice`` (s05)    ``jacana_pfn`` (t09)
+Figure                                ``pfn_slice`` (s07)    ``jacana_pfn`` (t12)
 ====================================  =====================  =====================
-Current of each rail                  152 mA                 1.27 A
+Current of each rail                  151 mA                 1.26 A
 Feed points, VDD and VSS              560 and 580 on M6      720 and 720 on M9
 Mean current a bump                                          17.6 mA
 Largest current a bump, VDD and VSS                          about 56 mA and 34 mA
@@ -252,7 +260,7 @@ Slice, ``clk``, 9 SRAMs                     176.9                   134.1       
 
 The top's port registers lie at most 30.0 ps (SS), 24.3 ps (TT) and 24.3 ps
 (FF) from their mean, against a limit of 35.7 ps (flow run r23). Sign-off
-run t09 reads 31.3 ps at SS, with the mean at 461.7 ps.
+runs t09 and t12 read 31.3 ps at SS, with the mean at 461.7 ps.
 
 Two offsets are built into the top's tree on purpose (Jacana-PFN
 Specification, section 8.1): the 55 egress registers of the canvas stream
@@ -299,7 +307,7 @@ registers, so the tester holds it high during shift.
 
 Each interface leaves the SoC a share of its clock period, counted from the
 mean clock arrival at the block's port registers. The budgets that sign-off
-checked (run t09) are given in the table below. The minimum input
+checked (runs t09 and t12) are given in the table below. The minimum input
 and output delay is 0 on every port, so the SoC side must also meet hold
 against that mean.
 
@@ -414,8 +422,8 @@ has been merged, so configuration is best sent between frames.
 -------------
 
 Power and static IR are taken at the TT corner in the functional mode, over
-the peak window of the sustained workload given in the table below (runs s05
-and t09).
+the peak window of the sustained workload given in the table below (runs s07
+and t12).
 
 ==================  ===================================================================
 Item                Value
@@ -437,24 +445,24 @@ The power of each level is given in the table below. Figures that rest on
 the abstract SRAM models are marked as estimates.
 
 ==================================  ======================  ======================
-Figure                              ``pfn_slice`` (s05)     ``jacana_pfn`` (t09)
+Figure                              ``pfn_slice`` (s07)     ``jacana_pfn`` (t12)
 ==================================  ======================  ======================
-Total                               106.1 mW (estimate)     886.3 mW (estimate)
-Internal                            56.3 mW (estimate)      26.3 mW
-Switching                           12.5 mW                 11.0 mW
+Total                               105.9 mW (estimate)     884.8 mW (estimate)
+Internal                            56.2 mW (estimate)      26.3 mW
+Switching                           12.4 mW                 11.0 mW
 Leakage                             1.25 mW (estimate)      0.43 mW
 Clock                               7.27 mW                 16.5 mW
-Sequential                          16.8 mW                 17.3 mW
-Combinational                       10.6 mW                 3.94 mW
-Macro                               71.4 mW (estimate)      848.5 mW (estimate)
-Energy over the window              208.2 nJ (estimate)     1,740 nJ (estimate)
+Sequential                          16.7 mW                 17.3 mW
+Combinational                       10.4 mW                 3.94 mW
+Macro                               71.4 mW (estimate)      847.1 mW (estimate)
+Energy over the window              207.9 nJ (estimate)     1,737 nJ (estimate)
 ==================================  ======================  ======================
 
 Clock, sequential, combinational and macro power add up to the total.
 Internal, switching and leakage power are the Liberty figures of the level's
 own instances. In the slice they include the SRAM models and leave out the
 36.0 mW added for the nine SRAMs. In the top they cover the top's own cells
-(37.7 mW), and each slice enters the macro power with the 106.1 mW of its
+(37.7 mW), and each slice enters the macro power with the 105.9 mW of its
 own run.
 
 11.3 SRAMs
@@ -485,32 +493,32 @@ different places, so it is an upper bound.
 ===========================  ===================  ===================  ==============
 Figure                       VDD                  VSS                  Limit
 ===========================  ===================  ===================  ==============
-Slice, peak (s05)            0.437% (3.06 mV)     0.461% (3.23 mV)     0.6%
-Top, peak (t09)              1.224% (8.57 mV)     1.414% (9.90 mV)     1.8%
-Sum, peak                    1.661% (11.63 mV)    1.875% (13.13 mV)    2.4%
+Slice, peak (s07)            0.438% (3.06 mV)     0.461% (3.23 mV)     0.6%
+Top, peak (t12)              1.223% (8.56 mV)     1.414% (9.90 mV)     1.8%
+Sum, peak                    1.661% (11.62 mV)    1.875% (13.13 mV)    2.4%
 Sum, 1.25 times peak         2.08% (14.5 mV)      2.34% (16.4 mV)      3% (21.0 mV)
 ===========================  ===================  ===================  ==============
 
 The slice's worst point is at its point SRAM ``u_point_buffer/u_point1``.
 The top's worst VSS point is at a clock buffer of the spine near the west
 slice column (244.2, 186.8 um). The maps below show the drop of each rail of
-both levels, drawn from the voltage data of runs t09 and s05.
+both levels, drawn from the voltage data of runs t12 and s07.
 
 .. image:: images/ir_jacana_pfn_VDD.png
    :width: 600
-   :alt: Static drop of VDD in jacana_pfn, sign-off run t09
+   :alt: Static drop of VDD in jacana_pfn, sign-off run t12
 
 .. image:: images/ir_jacana_pfn_VSS.png
    :width: 600
-   :alt: Static drop of VSS in jacana_pfn, sign-off run t09
+   :alt: Static drop of VSS in jacana_pfn, sign-off run t12
 
 .. image:: images/ir_pfn_slice_VDD.png
    :width: 400
-   :alt: Static drop of VDD in pfn_slice, sign-off run s05
+   :alt: Static drop of VDD in pfn_slice, sign-off run s07
 
 .. image:: images/ir_pfn_slice_VSS.png
    :width: 400
-   :alt: Static drop of VSS in pfn_slice, sign-off run s05
+   :alt: Static drop of VSS in pfn_slice, sign-off run s07
 
 13 Limits of the hand-off
 =========================
@@ -522,17 +530,15 @@ The hand-off has the limits below.
 * Power and static IR rest on the abstract SRAM models and are estimates.
   Each SRAM counts at its model's power plus the active 4 mW, whether it is
   accessed or idle.
-* DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s05) and 684
-  of 3,420 in the top (t09). The slice's check took the SRAMs as their LEF
+* DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s07) and 684
+  of 3,420 in the top (t12). The slice's check took the SRAMs as their LEF
   pins. Markers of rules that the kit's stock blocks break too are counted
-  and not judged (46,648 in the slice, 1,152,325 in the top).
+  and not judged (46,591 in the slice, 1,152,301 in the top).
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   to the cells' pins, and the top's trace stops at each slice's pins.
 
 The items below are open.
 
-* The slice's utilization is 62.52% with its spare cells, 0.02 points over
-  the 62.5% bound that the project holds it to (flow run r14).
 * Global routing of the top ends without overflow, but 6 tracks in the
   spine exceed the capacity that the layer adjustment leaves (flow run
   r23). Detailed routing finishes there without a marker.

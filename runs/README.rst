@@ -133,11 +133,13 @@ The top's die is 838.656 x 368.280 um in r03.
 
 The table gives each whole run of the sign-off command on a routed level,
 with the checks that failed. Records s01_slice_signoff.rst and
-t01_top_signoff.rst give the reports' lines and what followed. Runs s05
-and t09 are the recorded runs in signoff.csv, written by ``make signoff``
-from a clean checkout; s04 and t08 were recorded before them. Runs s06 and
-t11 are release 1.0's, under the release bars, on the same layouts. Runs
-t06 to t08 judge the same layout, flow run r13.
+t01_top_signoff.rst give the reports' lines and what followed. Runs s07
+and t12 are the recorded runs in signoff.csv, written by ``make signoff``
+from a clean checkout on flow run r32, with the slice's ECO stage (record
+r30_scan_hold_eco.rst); s04 and t08, then s05 and t09, were recorded
+before them. Runs s06 and t11 are release 1.0's, under the release bars,
+on the layouts of s05 and t09. Runs t06 to t08 judge the same layout,
+flow run r13.
 
 ====  ==========  ==========  ===========  ==========  ====================================================
 Run   Commit      Level       Setup (ps)   Hold (ps)   Failed checks
@@ -159,6 +161,8 @@ t09   db40ae9     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean
 t10   db40ae9     jacana_pfn  --           --          drc alone, seed 2: passed
 s06   d1e69a1     pfn_slice   +15.9        +8.1        none: SIGNOFF PASS, release bars (clean checkout)
 t11   d1e69a1     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS, release bars (clean checkout)
+s07   235459d     pfn_slice   +15.7        +8.1        none: SIGNOFF PASS (clean checkout)
+t12   235459d     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean checkout)
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a

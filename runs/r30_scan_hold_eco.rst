@@ -151,7 +151,44 @@ Port registers' clock spread        30.0 ps         30.0 ps
 Slices' mean arrival against top    +3.5 ps         +3.5 ps
 ==================================  ==============  ==============
 
-6 Outcome
+6 Whole sign-off from a clean checkout (s07, t12)
+=================================================
+
+A fresh clone of commit 235459d, with an empty build folder and an empty
+HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12``. It
+took 140 minutes: about 5 for both layouts, 27 for the slice's whole run,
+104 for the top's and 3 for the own checks. Both levels passed::
+
+   SIGNOFF PASS pfn_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jacana_pfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every own check passed, and ``make signoff`` ended without an error for
+the first time: reset (533 and 42 control bits known), scan shift (12,698
+and 313,591 bits, none bad), utilization 62.38%, channels 0.96 um, SLVT
+7.58%, 15.64% and 9.18%, port clock spread 8.1 and 30.0 ps, flat setup
++6.8 ps and hold +8.1 ps. The figures that moved against runs s05 and
+t09, which judged r14 and r23, are given below.
+
+================================  ==============  ==============
+Figure                            s05, t09        s07, t12
+================================  ==============  ==============
+Slice setup (func, SS)            +15.9 ps        +15.7 ps
+Slice hold (func, FF)             +8.06 ps        +8.06 ps
+Slice cells, cell area            56,178, 8,915   55,987, 8,868
+                                  um2             um2
+Slice power                       106.1 mW        105.9 mW
+Top setup and hold                +8.2, +9.7 ps   +8.2, +9.7 ps
+Top power                         886.3 mW        884.8 mW
+Static drop, slice and top        0.461%, 1.414%  0.461%, 1.414%
+Utilization (own check)           62.52%          62.38%
+Flat setup and hold (own check)   +6.2, +8.1 ps   +6.8, +8.1 ps
+================================  ==============  ==============
+
+The DRC checks drew 71 of the slice's 352 windows and 684 of the top's
+3,420 with the default seed and passed. The second draw of the top
+(run t10, seed 2) was made on r23's layout, which r32's top equals.
+
+7 Outcome
 =========
 
 The committed flow carries the ECO stage, the slice's utilization is

@@ -163,6 +163,7 @@ s06   d1e69a1     pfn_slice   +15.9        +8.1        none: SIGNOFF PASS, relea
 t11   d1e69a1     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS, release bars (clean checkout)
 s07   235459d     pfn_slice   +15.7        +8.1        none: SIGNOFF PASS (clean checkout)
 t12   235459d     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean checkout)
+t13   235459d     jacana_pfn  --           --          drc alone, seed 2: passed
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a

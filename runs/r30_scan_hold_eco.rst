@@ -185,8 +185,12 @@ Flat setup and hold (own check)   +6.2, +8.1 ps   +6.8, +8.1 ps
 ================================  ==============  ==============
 
 The DRC checks drew 71 of the slice's 352 windows and 684 of the top's
-3,420 with the default seed and passed. The second draw of the top
-(run t10, seed 2) was made on r23's layout, which r32's top equals.
+3,420 with the default seed and passed. Run t10's second draw (seed 2)
+had been made on r23's merged GDS, whose slices are r14's, so run t13
+checked 684 other windows of the final top GDS with seed 2, on its own
+output folder (``--only drc --seed 2``). It passed in 44 minutes on 14
+threads, with 1,158,537 markers in the 16 rules that stock blocks break
+too.
 
 7 Outcome
 =========

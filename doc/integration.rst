@@ -468,17 +468,21 @@ own run.
 11.3 SRAMs
 ----------
 
-The SRAM figures are given in the table below. Sign-off adds the active
-4 mW to each SRAM on top of what its abstract model gives, through the whole
-window, so each SRAM counts at about 7.9 mW. The idle figure is not used.
+The specification counts each SRAM at 4 mW when active and 0.2 mW when
+idle. The power check gives one figure to every instance of a macro, so
+sign-off counts every SRAM as active. It adds the 4 mW to the power of the
+SRAM's Liberty model over the window, which is mostly the clock pin's
+internal energy, and each SRAM counts at about 7.9 mW. The figures are given
+in the table below.
 
 =======================================  ==========  ==========  ==========
 Figure                                   Each SRAM   A slice     Block (72)
 =======================================  ==========  ==========  ==========
-Active power, added by sign-off          4 mW        36 mW       288 mW
-Idle power                               0.2 mW      1.8 mW      14.4 mW
-Abstract model over the window (s04)     3.9 mW      35.4 mW     283.5 mW
-Counted by sign-off (s04)                7.9 mW      71.4 mW     571.5 mW
+Specification, active                    4 mW        36 mW       288 mW
+Specification, idle                      0.2 mW      1.8 mW      14.4 mW
+Liberty model over the window (s07)      3.9 mW      35.4 mW     283.5 mW
+Added by sign-off                        4 mW        36 mW       288 mW
+Counted by sign-off (s07)                7.9 mW      71.4 mW     571.5 mW
 =======================================  ==========  ==========  ==========
 
 12 Static IR drop
@@ -528,8 +532,9 @@ The hand-off has the limits below.
 * The kit's SRAM timing views are typical only. Sign-off derates them by
   10%, and every path through an SRAM is an estimate.
 * Power and static IR rest on the abstract SRAM models and are estimates.
-  Each SRAM counts at its model's power plus the active 4 mW, whether it is
-  accessed or idle.
+  Each SRAM counts at its model's power plus the active 4 mW, about 7.9 mW
+  whether it is accessed or idle, against the specification's 4 mW active
+  and 0.2 mW idle.
 * DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s07) and 684
   of 3,420 in the top (t12). The slice's check took the SRAMs as their LEF
   pins. Markers of rules that the kit's stock blocks break too are counted

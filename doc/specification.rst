@@ -854,10 +854,15 @@ M9     1.9         6.25 a pair   61%              whole outline
 Static IR drop must stay within 3% per rail at 1.25 times the peak power. The
 drops of the two levels add, so the limit is split between them at the peak
 window itself. The slice may drop 0.6% and the top 1.8%, which come to 3.0%
-together at 1.25 times the power. Every SRAM is counted at its active 4 mW,
-not its idle 0.2 mW, because the power check gives one figure to every
-instance of a macro. The power and IR figures rest on the abstract SRAM models
-and are estimates.
+together at 1.25 times the power.
+
+Each SRAM draws 4 mW when active and 0.2 mW when idle. The power check gives
+one figure to every instance of a macro, so sign-off counts every SRAM as
+active. It adds the 4 mW to the power of the SRAM's Liberty model, which is
+about 3.9 mW over the peak window (sign-off run s07), mostly the clock pin's
+internal energy, and every SRAM therefore counts at about 7.9 mW. The power
+and IR figures rest on the abstract SRAM models and are estimates, above
+those that the 4 mW alone would give.
 
 11 Timing budgets
 =================

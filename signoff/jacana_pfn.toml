@@ -120,9 +120,9 @@ workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
-# The SRAMs stand inside the slices, not in the top's layout: each slice
-# counts with the power of its own sign-off run, in which every SRAM counts
-# at 4 mW through the peak window.
+# The SRAMs stand inside the slices, so each slice counts with the power of
+# its own sign-off run. There every SRAM counts at its Liberty model's power
+# plus 4 mW, about 7.9 mW, against the specification's 4 mW active.
 sources.VDD = [
   ["M9", 21.565, 5.570], ["M9", 21.565, 8.570], ["M9", 21.565, 11.570], ["M9", 21.565, 14.570],
   ["M9", 21.565, 17.570], ["M9", 27.815, 5.570], ["M9", 27.815, 8.570], ["M9", 27.815, 11.570],

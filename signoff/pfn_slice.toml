@@ -92,8 +92,9 @@ workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
-# Every SRAM counts at its active power through the peak window, as the
-# abstract models carry none of their own
+# The specification gives each SRAM 4 mW active and 0.2 mW idle. Sign-off
+# adds the 4 mW to the power of the SRAM's Liberty model (about 3.9 mW over
+# the peak window), so every SRAM counts at about 7.9 mW, accessed or not.
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_256x64  = 4.0
 sources.VDD = [

@@ -55,7 +55,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ---------------------------------------------------------------------------
 
 # The SRAMs' supply stripes run east-west on M4 over their whole width. Each
-# SRAM counts at 4 mW, 5.7 mA at 0.7 V, and the narrow point SRAMs dropped
+# SRAM counts at about 7.9 mW, 11 mA at 0.7 V, and the narrow point SRAMs dropped
 # 4.7 mV with M5 straps every 5.4 um over them (run s02), so the straps over
 # the SRAMs come every 2.7 um as over the cells.
 define_pdn_grid -name sram -voltage_domains CORE -macro \

@@ -36,7 +36,7 @@ foreach {name value} {setup_margin 5 hold_margin 8 routed_setup_margin 3 routed_
 # The top keeps scan_out at one period (outputs 0): the last flip-flop of
 # each slice chain toggles in functional operation too, and the path from it
 # across the top to the south edge is timed against the functional clock in
-# every mode, which flat timing of the first routed top missed by 34 ps.
+# every mode.
 proc relax_scan_paths {{outputs 1}} {
   set inputs [get_ports {scan_en scan_in*}]
   set_multicycle_path 3 -setup -from $inputs

@@ -88,11 +88,9 @@ set block_gds               build/pfn_slice/final.gds
 set setup_margin        15
 set routed_setup_margin 13
 
-# The first whole sign-off of the top read hold at the cv_tready port 8 ps
-# worse than the finish stage did. The stages now pick the port budgets'
-# reference register on estimated or extracted wires, as sign-off does, and
-# the routed hold aim keeps 3 ps above the default for the rest. At 10 ps
-# the repair padded the egress outputs, whose registers lead the mean, with
-# hold buffers that cost them their setup (flow runs r19 and r20).
+# The routed hold aim keeps 3 ps above the default, since sign-off can read
+# hold at the cv_tready port a few ps worse than the finish stage. A higher
+# aim pads the egress outputs, whose registers lead the mean, with hold
+# buffers that cost them their setup.
 set routed_hold_margin  8
 

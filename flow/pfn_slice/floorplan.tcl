@@ -25,11 +25,10 @@ read_sdc $::env(FLOW_SDC)
 #              repair buffers 5%, tap cells 1.5%
 #   core       (SRAMs + cells) / 0.62, over the fixed height
 # and is rounded up to the 0.432 um step that suits both the 0.054 um site
-# and the 0.048 um M5 track, so pins on the south edge sit on tracks. With
-# about 6,300 um2 of cells and 730 um2 more for the swap the slice was
-# 203.5 um wide, against 195 um for the 6,500 um2 first estimated without
-# the scan flops. The first routed slice (run r07) held 10.9% more cell area
-# than its scan netlist and reached 63.0% with an allowance of 4.5%.
+# and the 0.048 um M5 track, so pins on the south edge sit on tracks. The
+# allowance is 10% because the routed slice holds about 10.9% more cell area
+# than its scan netlist. An allowance of 4.5% gives 63.0%, over the 62.5%
+# bound.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -36,9 +36,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 512-bit readout twice that, so both buses keep over 80% of their layers.
 # The slice's share of the drop is 0.6% (4.2 mV). Along a rail, which is M1
 # and M2 together, the drop grows with the square of the strap spacing, and
-# rows that end at an SRAM halo are fed from one side only. At 10.8 um a run
-# of clock buffers there dropped 52 mV (run s01), and at 5.4 um the worst
-# cells still dropped 4.6 mV (run s02).
+# rows that end at an SRAM halo are fed from one side only. M5 straps every
+# 5.4 um leave about 4.6 mV at the cells beside a halo, so they come every
+# 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -55,9 +55,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ---------------------------------------------------------------------------
 
 # The SRAMs' supply stripes run east-west on M4 over their whole width. Each
-# SRAM counts at about 7.9 mW, 11 mA at 0.7 V, and the narrow point SRAMs dropped
-# 4.7 mV with M5 straps every 5.4 um over them (run s02), so the straps over
-# the SRAMs come every 2.7 um as over the cells.
+# SRAM counts at about 7.9 mW (11 mA at 0.7 V), and M5 straps every 5.4 um
+# leave about 4.7 mV at the narrow point SRAMs, so the straps over the SRAMs
+# come every 2.7 um as over the cells.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeram_256x64} -halo {0.048 0.048}
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 2.7 -offset 0.675

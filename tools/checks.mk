@@ -2,11 +2,11 @@
 # checks.mk : layout measurements that sign-off leaves out
 # ===========================================================================
 
-.PHONY: measure utilization slvt clock-report flat-timing
+.PHONY: measure utilization slvt clock-report flat-timing port-picks
 
 # The timing steps and the exports run on 8 threads each, so they run one
 # at a time
-.NOTPARALLEL: utilization slvt clock-report flat-timing
+.NOTPARALLEL: utilization slvt clock-report flat-timing port-picks
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -69,7 +69,7 @@ endif
 # All four run, and the target fails if any of them did
 measure:
 	@status=0; \
-	for check in utilization slvt clock-report flat-timing; do \
+	for check in utilization slvt clock-report flat-timing port-picks; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -98,4 +98,28 @@ flat-timing: $(MEASURE_EXPORTS)
 	  $(call measure_run,flat_timing_$$corner,$(measure_env) MEASURE_CORNER=$$corner laypnr -exit scripts/flat_timing.tcl) || status=1; \
 	done; \
 	python3 scripts/flat_summary.py $(MEASURE_DIR) || status=1; \
+	exit $$status
+
+# Port slack against every register near the mean clock arrival, on the
+# flow's extraction and on sign-off's, which needs a whole sign-off run of
+# the top. One mode and corner a session, four sessions side by side on
+# three threads each, then the worst over both.
+PICKS_SIGNOFF ?= build/signoff/jacana_pfn
+PICKS_TOP     ?= $(MEASURE_RESULTS)/jacana_pfn
+PICKS_SLICE   ?= $(MEASURE_RESULTS)/pfn_slice
+
+picks_spef = $(if $(filter flow,$(1)),$(PICKS_TOP)/final.spef,$(PICKS_SIGNOFF)/parasitics/$(2).spef)
+picks_run  = MEASURE_DIR=$(MEASURE_DIR) MEASURE_SDC_DIR=$(MEASURE_SDC_DIR) PICKS_EXTRACTION=$(1) PICKS_MODE=$(2) \
+  PICKS_CORNER=$(3) PICKS_DB=$(PICKS_TOP)/final.odb PICKS_SPEF=$(call picks_spef,$(1),$(3)) \
+  PICKS_SLICE_LIB=$(PICKS_SLICE)/pfn_slice_$(if $(filter SS,$(3)),ss,ff).lib laypnr -exit scripts/port_picks.tcl
+
+port-picks:
+	@status=0; \
+	$(foreach extraction,flow signoff,\
+	pids=; \
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	{ $(call measure_run,port_picks_$(extraction)_$(mode)_$(corner),$(call picks_run,$(extraction),$(mode),$(corner))); } & \
+	pids="$$pids $$!"; )) \
+	for pid in $$pids; do wait $$pid || status=1; done; ) \
+	python3 scripts/port_picks_summary.py $(MEASURE_DIR) || status=1; \
 	exit $$status

@@ -258,7 +258,7 @@ foreach clock [lsort -unique [dict values $group_clock]] {
     set late  [get_property $pin arrival_max_rise]
     set net   [get_full_name [get_nets -of_objects $pin]]
     if {$all_picks} {
-      dict set nets $pin [list $pin $pin]
+      dict set nets $pin [list $pin $early $pin $late]
       continue
     }
     if {![dict exists $nets $net]} {

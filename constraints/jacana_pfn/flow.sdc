@@ -30,11 +30,12 @@ set_false_path -from [get_ports scan_mode]
 # ---------------------------------------------------------------------------
 
 # Thousands of registers lie within 1 ps of the mean clock arrival, over the
-# whole die, and any of them can be the reference that sign-off times the
-# ports against. The one farthest from a stream's own registers shares the
-# least clock path with them and leaves that stream the least slack, so the
-# flow repairs the canvas stream against the westmost of them and the point
-# stream against the eastmost.
+# whole die, and the project's port check times the ports against each of
+# them. The router's timer credits an output the clock path that its
+# reference shares with the launching register, so the outputs read least
+# against the registers farthest from their own. The flow repairs the
+# canvas stream against the westmost of them and the point stream against
+# the eastmost.
 proc far_mean_register {clock side} {
   set found [::clock_arrival::sinks $clock]
   set means {}

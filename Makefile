@@ -25,11 +25,14 @@ SDC_TOP    := $(sort $(wildcard constraints/jacana_pfn/*.sdc))
 SLICE      := build/pfn_slice
 TOP        := build/jacana_pfn
 
+# The slice's views before its ECO, which the top's layout is built against
+SLICE_LAYOUT_VIEWS := $(SLICE)/layout/pfn_slice.lef $(SLICE)/layout/pfn_slice_ss.lib $(SLICE)/layout/pfn_slice_ff.lib
+
 LATE_FLOW  := flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/report_paths.tcl \
               tools/hooks/clock_tree.tcl tools/hooks/routed_repair.tcl tools/hooks/write_gds.tcl
 SLICE_FLOW := flow/pfn_slice/settings.tcl flow/common/platform.tcl flow/common/libraries.tcl constraints/pfn_slice/flow.sdc $(SDC_SLICE)
 TOP_FLOW   := flow/jacana_pfn/settings.tcl flow/common/platform.tcl flow/common/libraries.tcl constraints/jacana_pfn/flow.sdc $(SDC_TOP) \
-              $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib
+              $(SLICE)/layout/pfn_slice.lef $(SLICE)/layout/pfn_slice_ss.lib
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -67,7 +70,8 @@ slice-synth:     $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/3_2_pins.odb
 slice-place:     $(SLICE)/placed.def $(SLICE)/reports/place_func_paths.txt
 slice-route:     $(SLICE)/final.def
-slice-views:     $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib
+slice-views:     $(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib \
+                 $(SLICE_LAYOUT_VIEWS)
 
 $(SLICE)/synth.v: $(call stamps,tools/synth.tcl $(RTL_SLICE) $(SDC_SLICE))
 	$(call synthesize,pfn_slice)
@@ -119,7 +123,22 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLI
     $(call stamps,flow/pfn_slice/eco.tcl flow/common/eco.tcl $(SLICE)/routed.odb $(SLICE_FLOW) $(LATE_FLOW))
 	$(call run_stage,pfn_slice,eco)
 
-# Views of the final layout, for the top, sign-off and the hand-off
+# Views of the routed database before the ECO, which the top's layout is
+# built against, and of the final layout, for sign-off and the hand-off
+$(SLICE)/layout/%: export VIEW_DB := routed
+$(SLICE)/layout/%: export VIEW_DIR := $(SLICE)/layout
+$(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib: export VIEW_DB := final
+$(SLICE)/pfn_slice.lef $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_tt.lib $(SLICE)/pfn_slice_ff.lib: export VIEW_DIR := $(SLICE)
+
+$(SLICE)/layout/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl scripts/abstract_pins.py $(SLICE)/routed.odb $(SLICE_FLOW))
+	$(call run_stage,pfn_slice,abstract)
+
+$(SLICE)/layout/pfn_slice_ss.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/routed.odb $(SLICE)/routed.spef $(SLICE_FLOW))
+	$(call timing_view,pfn_slice,SS)
+
+$(SLICE)/layout/pfn_slice_ff.lib: $(call stamps,flow/pfn_slice/timing_view.tcl $(SLICE)/routed.odb $(SLICE)/routed.spef $(SLICE_FLOW))
+	$(call timing_view,pfn_slice,FF)
+
 $(SLICE)/pfn_slice.lef: $(call stamps,flow/pfn_slice/abstract.tcl scripts/abstract_pins.py $(SLICE)/final.odb $(SLICE_FLOW))
 	$(call run_stage,pfn_slice,abstract)
 
@@ -176,16 +195,19 @@ $(TOP)/5_place.odb $(TOP)/placed.def $(TOP)/placed.v &: $(call stamps,flow/jacan
 $(TOP)/reports/place_func_paths.txt $(TOP)/reports/place_func_interfaces.txt &: $(call stamps,flow/jacana_pfn/report_func.tcl flow/common/report_paths.tcl $(TOP)/5_place.odb $(TOP_FLOW))
 	$(call run_stage,jacana_pfn,report_func)
 
-TOP_VIEWS := $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_ff.lib
+# The layout stages read the slice's views before its ECO, the top's own
+# views the final ones
+TOP_LAYOUT_VIEWS := $(SLICE)/layout/pfn_slice_ss.lib $(SLICE)/layout/pfn_slice_ff.lib
+TOP_VIEWS        := $(SLICE)/pfn_slice_ss.lib $(SLICE)/pfn_slice_ff.lib
 
-$(TOP)/6_cts.odb: $(call stamps,flow/jacana_pfn/cts.tcl $(TOP)/5_place.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW))
+$(TOP)/6_cts.odb: $(call stamps,flow/jacana_pfn/cts.tcl $(TOP)/5_place.odb $(TOP_FLOW) $(TOP_LAYOUT_VIEWS) $(LATE_FLOW))
 	$(call run_stage,jacana_pfn,cts)
 
-$(TOP)/7_1_global_route.odb $(TOP)/7_2_route.odb &: $(call stamps,flow/jacana_pfn/route.tcl $(TOP)/6_cts.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW))
+$(TOP)/7_1_global_route.odb $(TOP)/7_2_route.odb &: $(call stamps,flow/jacana_pfn/route.tcl $(TOP)/6_cts.odb $(TOP_FLOW) $(TOP_LAYOUT_VIEWS) $(LATE_FLOW))
 	$(call run_stage,jacana_pfn,route)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: \
-    $(call stamps,flow/jacana_pfn/finish.tcl $(TOP)/7_2_route.odb $(TOP_FLOW) $(TOP_VIEWS) $(LATE_FLOW) $(SLICE)/final.gds)
+    $(call stamps,flow/jacana_pfn/finish.tcl $(TOP)/7_2_route.odb $(TOP_FLOW) $(TOP_LAYOUT_VIEWS) $(LATE_FLOW) $(SLICE)/final.gds)
 	$(call run_stage,jacana_pfn,finish)
 
 $(TOP)/jacana_pfn.lef: $(call stamps,flow/jacana_pfn/abstract.tcl $(TOP)/final.odb $(TOP_FLOW))

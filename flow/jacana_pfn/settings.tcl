@@ -5,9 +5,13 @@
 set design      jacana_pfn
 set build_dir   build/jacana_pfn
 
-# Slice abstract and slow-corner timing view of the final slice
-set block_lef   build/pfn_slice/pfn_slice.lef
-set block_lib   build/pfn_slice/pfn_slice_ss.lib
+# Slice abstract and slow-corner timing view, from the slice's routed
+# database before its ECO. The ECO changes no cell on a path through the
+# slice's ports, so the top's layout is built against these and stays as it
+# is when the ECO changes. The top's own views, sign-off and the hand-off
+# read the slice's final views.
+set block_lef   build/pfn_slice/layout/pfn_slice.lef
+set block_lib   build/pfn_slice/layout/pfn_slice_ss.lib
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -69,8 +73,9 @@ proc relax_top_scan_paths {} {
 
 # Slice timing views of each corner, for the stages from the clock tree on
 # and for the top's own views, and the slice's final layout for the GDS
-set block_lib_pattern build/pfn_slice/pfn_slice_%s.lib
-set block_gds         build/pfn_slice/final.gds
+set block_lib_pattern       build/pfn_slice/layout/pfn_slice_%s.lib
+set block_final_lib_pattern build/pfn_slice/pfn_slice_%s.lib
+set block_gds               build/pfn_slice/final.gds
 
 # ---------------------------------------------------------------------------
 # Repair aims

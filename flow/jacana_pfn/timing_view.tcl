@@ -7,7 +7,7 @@
 set corner $::env(VIEW_CORNER)
 
 source flow/jacana_pfn/settings.tcl
-set block_lib [format $block_lib_pattern [string tolower $corner]]
+set block_lib [format $block_final_lib_pattern [string tolower $corner]]
 source flow/common/platform.tcl
 
 read_db $build_dir/final.odb

@@ -22,7 +22,12 @@ reading together with S9, which that review found. S10 was found by the
 top's first static IR run. A review of the plan's changed grid, top clocking
 and egress, with the requirements and the plan alone, found S11 to S14. A
 review of the top's clock offsets and the spare cells in the same way found
-S15 to S18. A later change to the architecture is reviewed in the same way.
+S15 to S18. A review of the plan for timing the canvas ports against every
+register near the mean clock arrival, and for the next release, found J1 to
+J5. A review of the kept output selects, the 21 ps egress lead and the
+flow's stream references of run r34, made from the requirements, the plan
+and the change alone, found K1 to K5. That change is not in the design.
+A later change to the architecture is reviewed in the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
 the block or misses a target, and minor when it only misplaces a budget or a
@@ -323,3 +328,103 @@ table below.
      - Section 8.4 names the spare flip-flops among the exceptions, and the
        floorplan check and the scan shift harness count them apart.
      - floorplan check (scan chains), scan shift simulation
+   * - J1
+     - The flow picks the port budgets' reference register with both corners
+       loaded, sign-off one corner a session on its own extraction. On the
+       layout of run r30 the two took registers about 800 um apart, whose
+       clock paths shared with the egress registers differ by about 24 ps
+       of setup, so the flow's and sign-off's figures could never agree
+       within 5 ps.
+     - Serious
+     - The project's ``port_picks`` check times every port against every
+       register within 1 ps of each corner's mean, on both extractions, and
+       compares the worst figures.
+     - ``port_picks`` in ``make measure``; run r34 (flow's minus sign-off's
+       extraction -1.1 ps setup, +1.2 ps hold)
+   * - J2
+     - A top built on the slice's final views without a change at the
+       canvas ports repeats run r30: setup -7.9 ps and hold +6.5 ps in the
+       flow, 12 tracks over, which fails the routed slack check and the
+       hold aim.
+     - Serious
+     - The top moves to the final views only with a change at the canvas
+       ports that meets the aims there. Run r34 did so but missed the
+       die-area goal, and r37 and r38 missed, so the top stays on the views
+       from before the slice's ECO stage.
+     - runs r34, r37 and r38; ``port_picks``
+   * - J3
+     - The testbench's workload run takes exactly 49,260 cycles at seed 1.
+       An egress change that adds a cycle at a port, such as an output
+       register after the last select or a longer credit loop, fails it.
+     - Serious
+     - Only changes that keep every port's cycle behaviour are made. The
+       kept output selects of runs r33 to r38 changed no cycle, as a
+       side-by-side simulation of the two egress versions over 100,000
+       cycles showed.
+     - workload run of the testbench (49,260 cycles)
+   * - J4
+     - The set of reference registers was not defined as the SDC defines
+       the mean.
+     - Minor
+     - A pick is a register whose clock arrival, midway between early and
+       late, lies within 1 ps of that corner's mean, one corner a session.
+       Setup is timed at SS over the SS picks and hold at FF over the FF
+       picks.
+     - ``port_picks``
+   * - J5
+     - A release compares its figures with the committed record, so a record
+       and a release in one run are circular, and a clean checkout
+       elsewhere cannot read the locked files.
+     - Minor
+     - The record run comes first, from a clean checkout of the last design
+       commit, and its table is committed. The release runs from a clean
+       checkout of that commit where the locked files can be read.
+     - release runs
+   * - K1
+     - Neither timer credits shared clock path to an input delay with a
+       reference pin, so ``cv_tready`` reads least against the reference
+       with the latest clock arrival, not against the westmost register
+       that the flow now takes. In run r34 sign-off's worst setup (+12.1 ps)
+       is ``cv_tready`` to ready_lane_q[0], which the flow read above +12 ps.
+     - Minor
+     - In run r38 the inputs kept the SDC's own reference. The change is
+       not in the design (row J2).
+     - ``port_picks`` (canvas inputs); sign-off setup
+   * - K2
+     - The westmost near-mean register is not the one that shares the least
+       clock path with the egress registers, and the flow takes candidates
+       within 1 ps at both corners at once. In r34 the flow closed the
+       canvas outputs at +8.9 ps while ``port_picks`` read +6.8 ps on the
+       same extraction.
+     - Minor
+     - Run r38 chose the register that shares the fewest tree cells with
+       the outputs' launching registers, near the slow corner's mean. The
+       outputs still read -4.1 ps against the worst pick, because a count
+       over all launching registers does not find the worst pair. The
+       change is not in the design (row J2).
+     - ``port_picks`` (canvas outputs)
+   * - K3
+     - One reference serves setup and hold, so hold is also repaired
+       against the far register. The canvas output cones carry 1,436 hold
+       buffers in r34 against 302 in r33, for 1 ps more hold, and two of
+       them sit on the worst setup paths.
+     - Minor
+     - Not made. Hold at the canvas outputs is also judged against every
+       reference, so repairing it against the SDC's own would miss the hold
+       aim at the others.
+     - ``port_picks``; hold buffer count of the top
+   * - K4
+     - The change's comment said that sign-off's canvas slack moves by
+       about 20 ps with the reference. Sign-off's timer credits no shared
+       clock path there, and its spread is 5 ps. The 20 ps are the router's.
+     - Minor
+     - The record of runs r33 to r38 and the README name the router's
+       timer.
+     - text
+   * - K5
+     - The plan's text on the 33 ps lead (sections 8.1 and 11, rows S15 and
+       S16, integration notes section 5) no longer holds with a 21 ps lead.
+     - Minor
+     - None needed, since the design keeps the 33 ps lead.
+     - text
+

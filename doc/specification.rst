@@ -987,6 +987,13 @@ The following checks complete the verification.
   timed with the slices' Liberty views. Each corner is timed in a session of
   its own, as sign-off does, because the port budgets' reference register is
   chosen at the mean clock arrival of the corners loaded.
+* The top's ports are timed against every register whose clock arrival,
+  midway between early and late, lies within 1 ps of the mean at that
+  corner, since any of them can be the port budgets' reference. Setup is
+  timed at SS and hold at FF, one mode and corner a session, on the
+  flow's extraction and on sign-off's, and no slack may be negative on
+  sign-off's. The aims for the canvas stream are +5 ps setup and +8 ps
+  hold, and the two extractions within 5 ps of each other.
 * A floorplan check holds the placed design to utilization, keep-outs, pin
   edges, macro orientation, scan chains, routing layers and tied spare
   inputs, and a script measures the SLVT share.

@@ -63,6 +63,12 @@ r30   2933591       jacana_pfn  routed      -7.9       -0.13        +6.3    12  
 r31   2933591+      jacana_pfn  routed      -7.9       -0.13        +10.1   12        0      --
 r32   79a3975       pfn_slice   routed      +21.5      0            +8.1    0         0      --
 r32   79a3975       jacana_pfn  routed      +6.5       0            +10.1   6         0      --
+r33   25eccbe+      jacana_pfn  routed      +15.8      0            +9.1    6         0      --
+r34   2d1d976       jacana_pfn  routed      +8.9       0            +8.1    4         0      --
+r35   25eccbe+      jacana_pfn  routed      -13.5      -0.99        +8.8    2         0      --
+r36   25eccbe+      jacana_pfn  routed      -4.2       -0.04        +4.2    8         0      --
+r37   5992d52       jacana_pfn  routed      +5.0       0            +6.9    4         0      --
+r38   5992d52+      jacana_pfn  routed      +11.5      0            +8.2    10        0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -114,6 +120,16 @@ slice's routed database, and the top's layout stages read the views of
 that database from before the ECO. The slice reaches 62.38%, the layout
 views are byte-equal to r14's and the top's DEF to r23's. Record
 r30_scan_hold_eco.rst gives the three runs.
+
+Runs r33 to r38 build the top on the slice's final views with the canvas
+selects kept in the RTL and a 21 ps egress lead. From r34 on, the flow's
+setup and hold at the stream ports count from a register near the mean far
+from each stream, so they read lower than against the SDC's own reference.
+r37 sizes the spine back to the die-area goal, and r38 takes the reference
+by shared clock path. None of these changes is in the flow, which stays at
+r32 (commit 2f4c0f7 backs them out). Record
+r33_canvas_references.rst gives the six runs and the canvas ports against
+every reference register.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -313,6 +329,11 @@ and 99.5% and 99.3% at the top.
   on its views, how the egress outputs' setup follows the register picked
   as nearest the mean clock arrival (runs r30 and r31), and the ECO as a
   stage of its own with the top built against the views before it (r32).
+* r33_canvas_references.rst: the canvas ports timed against every
+  register near the mean clock arrival, the two timers' treatment of a
+  reference pin, the kept output selects, the 21 ps lead and the flow's
+  stream references, with the top on the slice's final views (runs r33 to
+  r38), none of which stayed in the flow.
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

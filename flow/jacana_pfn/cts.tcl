@@ -17,28 +17,14 @@ relax_top_scan_paths
 # Early clock for the egress port registers
 # ---------------------------------------------------------------------------
 
-# The egress registers that drive the canvas stream's outputs sit at the
-# east edge, at the far end of the tree, which clocks them about 20 ps after
-# the registers' mean. ready_lane_q (the ready registered once for each group
-# of 32 data bits) selects between the two data words at cv_tdata, lane_sel_q
-# steers the words' lanes, and ready_port_q, valid_q, first_q and last_q give
-# cv_tvalid, cv_tlast and cv_tuser. The outputs want these registers early,
-# and cv_tready, which ready_lane_q and ready_port_q capture, wants them near
-# the mean: its hold budget is zero, so a late capture costs hold buffers,
-# and an early one costs setup.
-#
-# In flow run r13 they came off the clock before the tree was built, and
-# each got a buffer of its own beside the latest ungated feed within 40 um.
-# That depends on the feeds that the tree happens to leave near the east
-# end: with the slice of flow run r14 the same code left the registers late
-# and the outputs 36 to 40 ps short (runs r15 and r16), and feeding them in
-# groups missed the aim by -86 to +93 ps (r17). The 55 buffers stacked beside
-# one feed also made the worst static drop of the top (run t08). The tree
-# builder now builds the lead itself: each register's clock pin gets a
-# latency of minus the lead, which the builder turns into skew on purpose
-# and then removes. The lead trades the outputs' setup against the port
-# registers' skew limit of 35.7 ps: 34 ps gave 37.0 ps of skew and 33 ps
-# 29.8 ps, with setup at +14.3 ps (flow runs r21 and r22).
+# The egress registers that launch the canvas outputs (ready_lane_q,
+# lane_sel_q, ready_port_q, valid_q, first_q, last_q) sit at the east end of
+# the tree and are clocked ahead of the mean, so the outputs gain what
+# cv_tready, which ready_lane_q and ready_port_q capture, gives up. The tree
+# builder turns a negative latency on their clock pins into skew; buffers of
+# their own beside nearby feeds missed the aim by tens of ps and made the
+# top's worst static drop. 33 ps keeps the port registers within the skew
+# limit of 35.7 ps.
 set egress_clock_lead 33
 
 set egress_clock_pins {}
@@ -56,11 +42,10 @@ set_clock_latency [expr {-$egress_clock_lead}] $egress_clock_pins
 # Slice clock pins
 # ---------------------------------------------------------------------------
 
-# The tree builder balances each slice by the insertion delay of its view.
-# Flat timing of flow run r22 put the slices' registers 8.5 ps before the
-# top's on average, so the mean over both, from which flat timing counts
-# the port budgets, sat early, and the egress outputs missed by 2.7 ps
-# there. The slices' clock pins are built that much later.
+# The tree builder balances each slice by the insertion delay of its view,
+# which left the slices' registers about 8 ps before the top's on average.
+# Flat timing counts the port budgets from the mean over both, so the
+# slices' clock pins are built that much later.
 set slice_clock_delay 8
 
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == pfn_slice" *] -filter "name == clk"]

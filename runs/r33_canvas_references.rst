@@ -24,7 +24,14 @@ by one (``PICKS_ALL=1``) and timing the 991 that stand for their nets gave
 the same worst and best slack, to 0.001 ps, for every interface and
 direction. The summary fails on negative slack on sign-off's extraction
 and on a missing or unreadable table, which was seen once on a table with
-an unreadable slack and once on one with a negative slack.
+an unreadable slack and once on one with a negative slack. ``make
+port-picks`` on the build of runs s07 and t12 ran the eight sessions (func
+and shift, SS and FF, both extractions) in 19 minutes on 12 threads and
+failed on the canvas outputs::
+
+   signoff    canvas setup     -9.0
+   signoff    scan   setup   1388.7
+   FAIL port picks: canvas setup -9.0 ps against one of the picks
 
 2 The two timers
 ================

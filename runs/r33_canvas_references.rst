@@ -181,3 +181,10 @@ registers share most of their clock path with every register near the
 mean would narrow the spread between references, which the derates turn
 into about 0.1 ps of slack for every ps of clock path that is not common.
 Sign-off's own timing of the canvas ports passes in every run here.
+
+A probe of the top's clock tree stage alone on r32's placement (not a flow
+run) raised the tree's slew aim at SS from 45 to 60 ps, for a shallower
+tree. It built 2,639 clock buffers instead of 3,874, but the registers'
+mean arrival rose from 514.3 to 544.0 ps on estimated wires and the repaired
+setup fell (TNS -1.34 against -0.82 ns), so the slew aim alone does not
+shorten the unshared clock path.

@@ -237,12 +237,14 @@ module pfn_egress #(
     end
   end
 
-  // canvas stream, with the registered ready as the last select
+  // canvas stream, with the registered ready as the last select. The two
+  // words are kept, because synthesis would otherwise fold the ready into
+  // the slot select and put it behind a second select and a 32-bit fanout.
   genvar g;
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : g_lane
-      wire [31:0] leave_data = lane_sel_q[1][g] ? slot_data_1[32*g +: 32] : slot_data_0[32*g +: 32];
-      wire [31:0] stay_data  = lane_sel_q[0][g] ? slot_data_1[32*g +: 32] : slot_data_0[32*g +: 32];
+      (* keep *) wire [31:0] leave_data = lane_sel_q[1][g] ? slot_data_1[32*g +: 32] : slot_data_0[32*g +: 32];
+      (* keep *) wire [31:0] stay_data  = lane_sel_q[0][g] ? slot_data_1[32*g +: 32] : slot_data_0[32*g +: 32];
 
       assign cv_tdata[32*g +: 32] = ready_lane_q[g] ? leave_data : stay_data;
     end

@@ -53,8 +53,9 @@ if {$slices != $slice_count} {
 #   cells  The egress FIFO, the output slots and the last spine stage sit in
 #          the east column's stretch of the spine, next to the canvas pins
 #          (250 ps inside). They are about half the top's cell area, which
-#          grows by about 15 % with taps, repair and the clock tree; at 60 %
-#          density there this gives the spine's height.
+#          grows by about 15 % with taps, repair and the clock tree; at 61 %
+#          density there this gives the spine's height, which the die-area
+#          goal of 334,430 um2 holds to 208 rows.
 #   wires  About 700 wires run east-west past every column (the 512-bit
 #          readout word, the 141-bit dispatch bus, the read request and the
 #          slices' returns), on M4 and M6 at half of their 36.5 tracks a
@@ -67,7 +68,7 @@ set x_step        0.576
 set row_height    0.27
 set column_pitch  [expr {$x_step * ceil(($slice_width + 2 * $slice_halo_x) / $x_step)}]
 
-set spine_cells   [expr {0.5 * $cell_area * 1.15 / (0.6 * $column_pitch)}]
+set spine_cells   [expr {0.5 * $cell_area * 1.15 / (0.61 * $column_pitch)}]
 set spine_wires   [expr {700 / (0.5 * (1 / 0.048 + 1 / 0.064))}]
 set spine_rows    [expr {int(ceil((max($spine_cells, $spine_wires) + 2 * $slice_halo_y) / $row_height))}]
 set spine_height  [expr {$spine_rows * $row_height}]

@@ -17,26 +17,34 @@ relax_top_scan_paths
 # Early clock for the egress port registers
 # ---------------------------------------------------------------------------
 
-# The egress registers that launch the canvas outputs (ready_lane_q,
-# lane_sel_q, ready_port_q, valid_q, first_q, last_q) sit at the east end of
-# the tree and are clocked ahead of the mean, so the outputs gain what
-# cv_tready, which ready_lane_q and ready_port_q capture, gives up. The tree
-# builder turns a negative latency on their clock pins into skew; buffers of
-# their own beside nearby feeds missed the aim by tens of ps and made the
-# top's worst static drop. 33 ps keeps the port registers within the skew
-# limit of 35.7 ps.
-set egress_clock_lead 33
+# The egress registers that capture cv_tready or launch the canvas outputs
+# sit at the east end of the tree and are clocked ahead of the mean. The
+# outputs gain what cv_tready can spare, and its capture registers need
+# fewer hold buffers. The tree builder turns a negative latency on their
+# clock pins into skew; buffers of their own beside nearby feeds missed the
+# aim by tens of ps and made the top's worst static drop.
+set egress_clock_lead 18
 
 set egress_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_egress\\?/(ready_lane_q|lane_sel_q|ready_port_q|valid_q|first_q|last_q)(\\?\[|\$)} [$inst getName]]} {
+  if {[regexp {^u_egress\\?/(ready_q|ready_lane_q|lane_sel_q|ready_port_q|valid_q|first_q|last_q)(\\?\[|\$)} [$inst getName]]} {
     lappend egress_clock_pins [get_pins [$inst getName]/CLK]
   }
 }
-if {[llength $egress_clock_pins] == 0} {
-  error "no egress port register found"
+if {[llength $egress_clock_pins] != 56} {
+  error "[llength $egress_clock_pins] egress port registers found, not 56"
 }
 set_clock_latency [expr {-$egress_clock_lead}] $egress_clock_pins
+
+# The east reset synchroniser drives only the cv_tvalid gate, and rst_n
+# reaches it with time to spare, so it leads further.
+set reset_clock_lead 25
+
+set reset_clock_pins [get_pins -of_objects [get_cells {u_reset_sync_east/stage2*}] -filter "name == CLK"]
+if {[llength $reset_clock_pins] != 1} {
+  error "[llength $reset_clock_pins] east reset synchronisers found, not 1"
+}
+set_clock_latency [expr {-$reset_clock_lead}] $reset_clock_pins
 
 # ---------------------------------------------------------------------------
 # Slice clock pins

@@ -35,6 +35,67 @@ relax_top_scan_paths
 source tools/hooks/routed_repair.tcl
 
 # ---------------------------------------------------------------------------
+# Hold at cv_tready
+# ---------------------------------------------------------------------------
+
+# Neither timer credits an input delay with a reference pin the clock path
+# that the reference shares with the capturing register, and the router's
+# extraction reads cv_tready's hold about 4 ps above sign-off's. The
+# buffers between the pin and the first fork therefore step to a slower
+# threshold voltage, one at a time, until the capture registers keep 13 ps
+# of hold here, as long as their setup keeps 5 ps. The flavours share
+# outline and pins, so no wire changes.
+set ready_hold_aim  13.0
+set ready_setup_aim 5.0
+
+set ready_pins [get_pins -of_objects [get_cells {u_egress/ready_q* u_egress/ready_lane_q* u_egress/ready_port_q*}] -filter "name == D"]
+if {[llength $ready_pins] != 18} {
+  error "[llength $ready_pins] capture registers of cv_tready found, not 18"
+}
+
+proc ready_slack {pins side} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack]} {
+      error "no $side slack at [get_full_name $pin]"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+set trunk {}
+set net [[[ord::get_db_block] findBTerm cv_tready] getNet]
+while {[llength [$net getITerms]] == 1} {
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(BUFx[0-9a-z]+|HB[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour]} {
+    break
+  }
+  lappend trunk $inst
+  set net [[$inst findITerm Y] getNet]
+}
+
+set slower {SL L L R}
+foreach inst $trunk {
+  while {[ready_slack $ready_pins min] < $ready_hold_aim} {
+    regexp {^(.*)_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour
+    if {$flavour eq "R"} {
+      break
+    }
+    set old_master [[$inst getMaster] getName]
+    replace_cell [$inst getName] ${cell}_[dict get $slower $flavour]
+    if {[ready_slack $ready_pins max] < $ready_setup_aim} {
+      replace_cell [$inst getName] $old_master
+      break
+    }
+    puts "cv_tready: [$inst getName] $old_master -> [[$inst getMaster] getName]"
+  }
+}
+puts [format "cv_tready: hold %.1f ps, setup %.1f ps at its capture registers" \
+  [ready_slack $ready_pins min] [ready_slack $ready_pins max]]
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 

@@ -69,6 +69,21 @@ r35   25eccbe+      jacana_pfn  routed      -13.5      -0.99        +8.8    2   
 r36   25eccbe+      jacana_pfn  routed      -4.2       -0.04        +4.2    8         0      --
 r37   5992d52       jacana_pfn  routed      +5.0       0            +6.9    4         0      --
 r38   5992d52+      jacana_pfn  routed      +11.5      0            +8.2    10        0      --
+r39   44e7fbb+      jacana_pfn  routed      +9.2       0            -18.0   5         --     --
+r40   44e7fbb+      jacana_pfn  routed      -7.0       -0.03        +0.3    4         --     --
+r41   44e7fbb+      jacana_pfn  routed      -3.2       -0.003       +8.1    5         --     --
+r42   44e7fbb+      jacana_pfn  routed      +8.4       0            +2.5    1         --     --
+r43   90f6d0c       jacana_pfn  routed      +11.1      0            +7.2    2         0      --
+r44   90f6d0c+      jacana_pfn  routed      -5.7       -0.05        +5.6    2         --     --
+r45   90f6d0c+      jacana_pfn  routed      +1.3       0            +4.7    2         --     --
+r46   90f6d0c+      jacana_pfn  routed      +15.0      0            +7.5    6         --     --
+r47   90f6d0c+      jacana_pfn  routed      +4.5       0            +3.4    2         --     --
+r48   90f6d0c+      jacana_pfn  routed      +13.3      0            +6.2    1         0      --
+r49   90f6d0c+      jacana_pfn  routed      +2.6       --           -0.3    --        --     --
+r50   90f6d0c+      jacana_pfn  routed      -1.1       -0.001       +5.8    5         0      --
+r51   90f6d0c+      jacana_pfn  routed      +13.9      0            +4.3    5         0      --
+r52   90f6d0c+      jacana_pfn  routed      +0.4       0            +10.2   2         0      --
+r53   a24e132       jacana_pfn  routed      +11.1      0            +7.2    2         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -130,6 +145,18 @@ by shared clock path. None of these changes is in the flow, which stays at
 r32 (commit 2f4c0f7 backs them out). Record
 r33_canvas_references.rst gives the six runs and the canvas ports against
 every reference register.
+
+Runs r39 to r53 change the top's egress and its flow (44e7fbb+ and
+90f6d0c+ are those commits with changes that were not committed). r39 and
+r40 select the canvas port registers by ``cv_tready`` at their inputs, and
+r41 to r53 keep the two canvas words of r34, size the spine at 61% density
+and hold the canvas port logic beside the pins during global placement,
+with several egress leads. r43 is the flow of commit 90f6d0c, on the
+slice's views from before its ECO, and r44 to r47 build it on the final
+views. r48 to r52 try other leads and more hold at ``cv_tready``, and r53
+(commit a24e132) is r43 with slower input buffers at ``cv_tready`` in the
+finish stage. The router markers of r39 to r47 were not kept. Record
+r39_canvas_port_cells.rst gives the fifteen runs.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -334,6 +361,9 @@ and 99.5% and 99.3% at the top.
   reference pin, the kept output selects, the 21 ps lead and the flow's
   stream references, with the top on the slice's final views (runs r33 to
   r38), none of which stayed in the flow.
+* r39_canvas_port_cells.rst: the canvas port logic at the pins, the kept
+  canvas words, the egress leads and the hold at ``cv_tready`` of runs r39
+  to r53, and the review of port registers selected by ``cv_tready``.
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

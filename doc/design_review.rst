@@ -26,8 +26,12 @@ S15 to S18. A review of the plan for timing the canvas ports against every
 register near the mean clock arrival, and for the next release, found J1 to
 J5. A review of the kept output selects, the 21 ps egress lead and the
 flow's stream references of run r34, made from the requirements, the plan
-and the change alone, found K1 to K5. That change is not in the design.
-A later change to the architecture is reviewed in the same way.
+and the change alone, found K1 to K5. Of that change the kept selects are
+in the design from run r43. A review of egress port registers selected by
+``cv_tready`` at their inputs (runs r39 and r40), with a side-by-side
+simulation of the two egress versions and a proof of their equivalence,
+found L1. That change is not in the design. A later change to the
+architecture is reviewed in the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
 the block or misses a target, and minor when it only misplaces a budget or a
@@ -295,17 +299,17 @@ table below.
        own error. Aimed SRAM clocks in the slice landed up to 21 ps beyond
        their aim, and the same error here would fail the limit.
      - Serious
-     - None in the plan. The lead is built by the tree builder as skew on
-       purpose, not by buffers aimed at nearby feeds, and lands within a
-       few ps of the aim: the port registers' spread is 30.0 ps in flow run
-       r23. A shorter lead leaves the canvas outputs short of setup (flow
-       runs r19 to r22), and the RTL is frozen. Every whole sign-off run
-       judges the spread.
+     - The lead is built by the tree builder as skew on purpose, not by
+       buffers aimed at nearby feeds, and lands within a few ps of the aim.
+       With one select after the registered ready the lead is 18 ps from
+       flow run r43, which leaves the tree builder over 10 ps. Every whole
+       sign-off run judges the spread.
      - sign-off port-register skew; clock report of the project's checks
    * - S16
      - The timing budgets gave 200 ps to ``cv_tready`` and to the canvas
-       outputs, which the 33 ps lead moves to about 170 ps in and 240 ps
-       out, with a hold budget of 0 on the led outputs.
+       outputs, which the egress lead (33 ps, 18 ps from run r43) moves to
+       about 170 ps in and 240 ps out, with a hold budget of 0 on the led
+       outputs.
      - Minor
      - Section 11 gives the led registers' figures and the clock-to-output
        that hold asks at SS and FF.
@@ -349,9 +353,9 @@ table below.
      - Serious
      - The top moves to the final views only with a change at the canvas
        ports that meets the aims there. Run r34 did so but missed the
-       die-area goal, and r37 and r38 missed, so the top stays on the views
-       from before the slice's ECO stage.
-     - runs r34, r37 and r38; ``port_picks``
+       die-area goal, and r37, r38 and r44 to r47 missed, so the top stays
+       on the views from before the slice's ECO stage.
+     - runs r34, r37, r38 and r44 to r47; ``port_picks``
    * - J3
      - The testbench's workload run takes exactly 49,260 cycles at seed 1.
        An egress change that adds a cycle at a port, such as an output
@@ -425,6 +429,21 @@ table below.
      - The plan's text on the 33 ps lead (sections 8.1 and 11, rows S15 and
        S16, integration notes section 5) no longer holds with a 21 ps lead.
      - Minor
-     - None needed, since the design keeps the 33 ps lead.
+     - With the 18 ps lead of run r43 in the design, those sections and
+       rows give it.
      - text
+   * - L1
+     - Port registers that take ``cv_tready`` as the select of their inputs
+       are equal to the old egress at every port in every cycle, but
+       synthesis folded ``cv_tready`` six gates deep into the next-state
+       logic, and with the select kept on the input path, where neither
+       timer credits shared clock path, the input lost as much window as
+       the outputs gained. The early-clock list of the tree stage also
+       named the old registers without failing.
+     - Serious
+     - Not made (runs r39 and r40). The design keeps the registered ready
+       and its one select before the canvas pins (run r43), and the tree
+       stage fails unless it finds every led register.
+     - side-by-side simulation, 3.4 million cycles and three broken
+       copies; two-state proof at a FIFO depth of 19; runs r39 and r40
 

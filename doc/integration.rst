@@ -262,10 +262,10 @@ The top's port registers lie at most 30.0 ps (SS), 24.3 ps (TT) and 24.3 ps
 (FF) from their mean, against a limit of 35.7 ps (flow run r23). Sign-off
 runs t09 and t12 read 31.3 ps at SS, with the mean at 461.7 ps.
 
-Two offsets are built into the top's tree on purpose (Jacana-PFN
-Specification, section 8.1): the 55 egress registers of the canvas stream
-lead the tree by 33 ps, and the slices' clock pins come 8 ps later than
-their views' insertion delay asks. An SoC register that talks to the canvas
+Three offsets are built into the top's tree on purpose (Jacana-PFN
+Specification, section 8.1): the 56 egress registers of the canvas stream
+lead the tree by 18 ps, the east reset synchroniser by 25 ps, and the
+slices' clock pins come 8 ps later than their views' insertion delay asks. An SoC register that talks to the canvas
 stream sees the egress registers through the port budgets, which count from
 the mean.
 

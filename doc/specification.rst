@@ -340,7 +340,9 @@ kept twice, once as it stands if the shown beat left and once as it stands
 if it stayed. Both copies of the next state are formed from registers, and
 the registered ready chooses between them at the register inputs and, as
 the last select, at the ports. ``cv_tdata`` is thus a 2:1 choice between
-two slot multiplexers, and each flag a 2:1 choice between two registers.
+two slot multiplexers, whose outputs are kept through synthesis so that the
+registered ready stays the last select, and each flag a 2:1 choice between
+two registers.
 The ready never reaches the enables of the 512-bit registers. A slot freed
 by a transfer is refilled from the FIFO in the next cycle.
 
@@ -568,12 +570,13 @@ carries. Between a top register and a slice register about 400 ps of the
 clock paths are not common to both. ``tck`` clocks only ``pfn_tap`` and the
 TAP side of its handshakes, on a small tree of its own.
 
-Two offsets are built into the top's tree on purpose, each as a clock
-latency on the pins that the tree builder turns into skew. The 55 egress
-registers that drive the canvas stream's outputs and capture ``cv_tready``
-lead the tree by 33 ps, which gives the outputs' 35% budget time inside and
-keeps the port registers within the sign-off's 35.7 ps of their mean. The
-slices' clock pins come 8 ps later than their views' insertion delay asks,
+Three offsets are built into the top's tree on purpose, each as a clock
+latency on the pins that the tree builder turns into skew. The 56 egress
+registers that drive the canvas stream's outputs or capture ``cv_tready``
+lead the tree by 18 ps, which gives the outputs' 35% budget time inside and
+leaves ``cv_tready`` enough for its hold without many buffers. The east
+reset synchroniser, whose only load is the ``cv_tvalid`` gate, leads by
+25 ps. The slices' clock pins come 8 ps later than their views' insertion delay asks,
 so that the slices' registers meet the top's on average, as flat timing
 measures it: the port budgets count from the mean clock arrival, and in
 flat timing that mean is taken over the slices' registers too.
@@ -717,7 +720,10 @@ stage on the routed slice takes them out, or gives them a smaller cell
 12 ps. It leaves every hop behind a register that launches a path to an
 output port as it is, so no cell on a path through the slice's ports
 changes, and the top is placed and routed against the slice's views from
-before this stage. Sign-off and the hand-off use the final views. In flow
+before this stage. Sign-off and the hand-off use the final views. A top
+built on the final views moved as a whole, and in four runs (r44 to r47)
+its canvas ports missed their aims against every register near the mean,
+where the top on the earlier views met them but for 0.3 ps of hold. In flow
 run r32 the stage takes out 177 buffers and changes 1,992 cells, and the
 slice's cells come to 8,868 um2, 62.38% of the core with the SRAMs.
 
@@ -749,12 +755,15 @@ Wider gaps hold cells. The slice routes up to M6.
 The top is about 800 um wide and 380 um tall in the plan. Four slice columns
 with a few microns between them set the width. Two rows of 155 um around a
 spine of about 50 um, with a few microns at the north and south edges, set the
-height. With the built slice the top is 896.256 x 373.140 um. The
-spine is sized by wiring rather than cells. The top's cells took about
-5,100 um2 in the plan and take about 12,600 um2 as placed, while about 700
-wires (the readout word, the dispatch bus and the requests) run its length
-and the eight slices' pins face it. M4 and M6 give about 2,200 horizontal
-tracks across 60 um. The top routes up to M7.
+height. With the built slice the top is 896.256 x 373.140 um. The plan
+sized the spine by wiring, since the top's cells took about 5,100 um2 there
+while about 700 wires (the readout word, the dispatch bus and the requests)
+run its length and the eight slices' pins face it. M4 and M6 give about
+2,200 horizontal tracks across 60 um. As built the cells take about
+12,600 um2, and half of them sit in the east column's stretch of the
+spine, so the cells set its height: at 61% density there they give 208
+rows, which holds the die to the area goal of 334,430 um2. The top routes
+up to M7.
 
 The top's ports sit on the edges given in the table below.
 
@@ -770,7 +779,11 @@ North      0
 =========  ======  ================================================================
 
 The first and last registers of the point stream sit at the west end of the
-spine, and the egress slots at the east end next to the canvas pins.
+spine, and the egress slots at the east end next to the canvas pins. The
+canvas flags' registers, the slot logic's capture of ``cv_tready`` and the
+east reset synchroniser are held in a box of 8 x 40 um at the canvas pins
+during global placement, since the egress control and ``rst_n`` would
+otherwise draw them up to 250 um west.
 
 9.3 Spare cells
 ---------------
@@ -893,11 +906,11 @@ Last register to ``cv_*`` outputs (65%)               250 ps         about 200 p
 
 Port budgets are percentages of the port's clock taken outside the block, and
 count from the mean clock arrival at the registers. The registers on port
-paths must therefore sit near that mean. The 55 egress registers that lead
-the tree by 33 ps (section 8.1) are the exception: their canvas outputs get
-about 240 ps instead of 200, and ``cv_tready`` about 170 ps to them. With a
-hold budget of 0 a led output must take about 60 ps from the clock edge at
-SS and 40 ps at FF, which the repair adds where the select is faster. The derate on the 400 ps of clock
+paths must therefore sit near that mean. The egress registers that lead
+the tree by 18 ps (section 8.1) are the exception: their canvas outputs get
+about 220 ps instead of 200, and ``cv_tready`` about 180 ps to them. With a
+hold budget of 0 a led output must take about 45 ps from the clock edge at
+SS and 30 ps at FF, which the repair adds where the select is faster. The derate on the 400 ps of clock
 that is not common costs about 20 ps, which the top-to-slice and port figures
 already take off. With the typical-only view of section 7 the SRAM read counts
 as about 240 ps.

@@ -150,7 +150,18 @@ is 1.6 ps below its figure against sign-off's own reference. The point
 stream ports read +24.0 ps setup and +34.5 ps hold on sign-off's
 extraction. ``make utilization slvt clock-report flat-timing`` passed on
 r53's build: top SLVT share 13.59%, chip 8.76%, port registers' spread
-20.6 ps over every mode. No whole sign-off run has been made of r43 or r53.
+20.6 ps over every mode. ``make port-picks`` on the same build, with the
+partial sign-off's parasitics, passed in 17 minutes::
+
+   INFO port_picks_canvas_setup_ps: 4.9 ps over every pick (aim +5 ps, missed)
+   INFO port_picks_canvas_hold_ps: 5.2 ps over every pick (aim +8 ps, missed)
+   INFO port_picks_canvas_setup_spread_ps: 33.9 ps between picks
+   INFO port_picks_canvas_setup_extraction_ps: flow minus sign-off +2.0 ps (aim within 5 ps, met)
+   INFO port_picks_canvas_hold_extraction_ps: flow minus sign-off +3.6 ps (aim within 5 ps, met)
+   PASS port_picks_ps: every interface meets setup and hold against every pick on sign-off's extraction
+
+The TAP and scan ports' extractions differ by up to 13.1 ps, far from
+their limits. No whole sign-off run has been made of r43 or r53.
 
 3 Outcome
 =========

@@ -25,8 +25,11 @@ from a clean checkout at commit 235459d. Release 1.0 (commit d1e69a1) was
 signed off under the release bars in runs s06 and t11 on the layouts of
 flow runs r14 and r23, before the slice's ECO stage, and its hand-off
 files equal those of runs s05 and t09. Pin and
-grid positions, which those runs kept, were read from flow run r13. Every table
-names the run that gave its figures.
+grid positions, which those runs kept, were read from flow run r13. The
+present flow builds the top of flow run r53, which changes the egress and
+the clock tree's offsets but not the outline, pins or grid. Its clock
+figures are given in the clock section, and no whole sign-off has run on
+it yet. Every table names the run that gave its figures.
 
 2 Hand-off views
 ================
@@ -244,28 +247,32 @@ Clock      Port         Frequency                     Source
 
 The insertion delay from each clock port to the register clock pins is given
 in the table below, as mean with the range, midway between early and late
-arrival (flow run r23, slice of r14). The SoC balances the registers that face the
+arrival (flow run r53, slice of r14). The SoC balances the registers that face the
 streams against the mean at the top's port registers.
 
 ==========================================  ======================  ======================  ======================
 Clock pins                                  SS (ps)                 TT (ps)                 FF (ps)
 ==========================================  ======================  ======================  ======================
-Top, ``clk``, 23,983 registers              456.0 (426.0 to 480.1)  351.8 (327.5 to 375.5)  297.3 (275.6 to 323.4)
-Top, ``clk``, 1,222 port registers          456.3                   352.2                   297.8
-Top, ``tck``, 104 registers                 192.9 (191.6 to 194.7)  146.6 (145.1 to 147.7)  123.5 (121.8 to 124.5)
+Top, ``clk``, 23,983 registers              425.7 (405.2 to 441.6)  328.4 (310.9 to 342.6)  278.2 (261.3 to 294.0)
+Top, ``clk``, 1,222 port registers          426.9                   330.6                   280.9
+Top, ``tck``, 104 registers                 188.5 (187.2 to 189.6)  142.5 (141.7 to 143.3)  119.3 (118.3 to 120.1)
 Slice, ``clk``, 12,248 registers            212.1 (204.0 to 217.1)  160.5 (154.1 to 164.8)  134.3 (128.1 to 139.0)
 Slice, ``clk``, 678 port registers          207.9                   158.2                   133.2
 Slice, ``clk``, 9 SRAMs                     176.9                   134.1                   112.8
 ==========================================  ======================  ======================  ======================
 
-The top's port registers lie at most 30.0 ps (SS), 24.3 ps (TT) and 24.3 ps
-(FF) from their mean, against a limit of 35.7 ps (flow run r23). Sign-off
-runs t09 and t12 read 31.3 ps at SS, with the mean at 461.7 ps.
+The top's port registers lie at most 16.6 ps (SS), 12.9 ps (TT) and 11.9 ps
+(FF) from their mean in the functional mode, against a limit of 35.7 ps
+(flow run r53). Sign-off's clocks check on the same layout read 15.2 ps at
+SS, with the mean at 432.1 ps. The hand-off's views come from the whole
+sign-off runs, the last of which (t12) judged the top of flow run r32,
+whose mean was 456.0 ps.
 
 Three offsets are built into the top's tree on purpose (Jacana-PFN
 Specification, section 8.1): the 56 egress registers of the canvas stream
 lead the tree by 18 ps, the east reset synchroniser by 25 ps, and the
-slices' clock pins come 8 ps later than their views' insertion delay asks. An SoC register that talks to the canvas
+slices' clock pins come 8 ps later than their views' insertion delay
+asks. An SoC register that talks to the canvas
 stream sees the egress registers through the port budgets, which count from
 the mean.
 

@@ -84,6 +84,7 @@ r50   90f6d0c+      jacana_pfn  routed      -1.1       -0.001       +5.8    5   
 r51   90f6d0c+      jacana_pfn  routed      +13.9      0            +4.3    5         0      --
 r52   90f6d0c+      jacana_pfn  routed      +0.4       0            +10.2   2         0      --
 r53   a24e132       jacana_pfn  routed      +11.1      0            +7.2    2         0      --
+r54   a24e132+      jacana_pfn  routed      +6.2       0            +8.5    2         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -155,8 +156,9 @@ with several egress leads. r43 is the flow of commit 90f6d0c, on the
 slice's views from before its ECO, and r44 to r47 build it on the final
 views. r48 to r52 try other leads and more hold at ``cv_tready``, and r53
 (commit a24e132) is r43 with slower input buffers at ``cv_tready`` in the
-finish stage. The router markers of r39 to r47 were not kept. Record
-r39_canvas_port_cells.rst gives the fifteen runs.
+finish stage. r54 leads cv_tready's capture registers further. The router
+markers of r39 to r47 were not kept. Record r39_canvas_port_cells.rst
+gives the sixteen runs.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -363,7 +365,7 @@ and 99.5% and 99.3% at the top.
   r38), none of which stayed in the flow.
 * r39_canvas_port_cells.rst: the canvas port logic at the pins, the kept
   canvas words, the egress leads and the hold at ``cv_tready`` of runs r39
-  to r53, and the review of port registers selected by ``cv_tready``.
+  to r54, and the review of port registers selected by ``cv_tready``.
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r39_canvas_port_cells.rst : canvas port logic at the pins, runs r39 to r53
+.. r39_canvas_port_cells.rst : canvas port logic at the pins, runs r39 to r54
 .. ===========================================================================
 
 =============================================
-R39 to R53 Canvas port logic at the pins
+R39 to R54 Canvas port logic at the pins
 =============================================
 
 1 Cause
@@ -89,7 +89,11 @@ mean (``port_picks``, flow's extraction), setup at SS and hold at FF, for
   first fork step to a slower threshold voltage until the capture registers
   keep 13 ps of hold on the router's extraction while their setup keeps
   5 ps. One buffer went from LVT to RVT (hold 11.3 ps, setup 12.0 ps
-  there). This is the flow of commit 9a98e3e.
+  there). This is the flow of commit a24e132.
+* r54 is r53 with cv_tready's 18 capture registers led by 22 ps and the
+  other 38 by 18 ps, for more hold at the input without buffers. The tree
+  moved with it: input +11.0 ps and +8.3 ps, outputs +3.4 ps setup on the
+  flow's extraction, so it is not in the flow.
 
 The table gives each run's canvas figures and its flow figures.
 
@@ -113,6 +117,7 @@ r50   SDC hold guard, 18      +2.6     +11.2    -4.5     +14.9    -1.1     +5.8 
 r51   SDC hold guard, 22      +11.4    +8.1     -14.1    +10.4    +13.9    +4.3    5
 r52   r43, guard in repair    -3.8     +13.6    +6.4     +10.8    +0.4     +10.3   2
 r53   r43, input Vt step      +9.5     +9.7     +7.3     +13.1    +11.1    +7.2    2
+r54   r53, capture lead 22    +11.0    +8.3     +3.4     +14.2    +6.2     +8.5    2
 ====  ======================  =======  =======  =======  =======  =======  ======  ========
 
 r32's canvas figures are on sign-off's extraction (run t12's build), the

@@ -90,9 +90,15 @@ to     = ["u_tap.u_done_sync.*", "u_tap.u_refused_sync.*", "u_tap.u_ack_sync.*"]
 reason = "the BIST done and refused levels and the snapshot acknowledge cross from clk into tck through two-flop synchronisers"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.u_ack_sync.stage2"]
+to     = ["u_mbist_ctrl.u_seen_sync.*"]
+reason = "the acknowledge as the TAP sees it returns from tck into clk through a two-flop synchroniser, so a snapshot copy waits until the TAP has seen the acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_mbist_ctrl.fail_q", "u_mbist_ctrl.snapshot_q"]
-reason = "the fail bits and the counter snapshot are held from before done or the new acknowledge is set, and the TAP captures them only through the synchronised flag"
+reason = "the fail bits are loaded in the cycle in which done rises, and the snapshot only while the TAP sees an acknowledge unequal to its request. The core reset clears neither, and the TAP captures them only through the synchronised flags"
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -135,8 +135,9 @@ module pfn_slice #(
   // Configuration
   // =========================================================================
 
+  wire          weight_enable;
   wire          weight_write;
-  wire [4:0]    weight_address;
+  wire [5:0]    weight_address;
   wire [255:0]  weight_data;
   wire [1535:0] bias_flat;
   wire [1023:0] scale_flat;
@@ -154,9 +155,11 @@ module pfn_slice #(
     .write          (config_write),
     .address        (dispatch_address),
     .data           (dispatch_data),
+    .weight_enable  (weight_enable),
     .weight_write   (weight_write),
     .weight_address (weight_address),
     .weight_data    (weight_data),
+    .weight_staged  (weight_rdata[127:0]),
     .bias_flat      (bias_flat),
     .scale_flat     (scale_flat),
     .shifts         (shifts),
@@ -257,6 +260,7 @@ module pfn_slice #(
     .point_features (point_features),
     .point_last     (point_last),
     .point_take     (point_take),
+    .config_enable  (weight_enable),
     .config_write   (weight_write),
     .config_address (weight_address),
     .config_data    (weight_data),

@@ -11,9 +11,11 @@ module slice_config (
   input  wire [7:0]    address,
   input  wire [127:0]  data,
 
+  output wire          weight_enable,
   output wire          weight_write,
-  output wire [4:0]    weight_address,
+  output wire [5:0]    weight_address,
   output wire [255:0]  weight_data,
+  input  wire [127:0]  weight_staged,
 
   output wire [1535:0] bias_flat,
   output wire [1023:0] scale_flat,
@@ -29,18 +31,36 @@ module slice_config (
   // Weight words, stored when the high half arrives
   // =========================================================================
 
-  reg [127:0] weight_low;
+  // A low half is staged in row 32 + t of the weight memory. The high half
+  // reads it back and stores the word in the next cycle, in which the top
+  // sends no configuration word. Staging in the memory keeps every word's
+  // low half without a register file of 20 words.
+  reg  [127:0] weight_high;
+  reg          store;
+  reg  [4:0]   store_word;
 
   wire weight_range = (address < 8'h28);
+  wire low_write    = write && weight_range && !address[0];
+  wire high_write   = write && weight_range && address[0];
 
   always @(posedge clk) begin
-    if (write && weight_range && !address[0])
-      weight_low <= data;
+    if (high_write) begin
+      weight_high <= data;
+      store_word  <= address[5:1];
+    end
   end
 
-  assign weight_write   = write && weight_range && address[0];
-  assign weight_address = address[5:1];
-  assign weight_data    = {data, weight_low};
+  always @(posedge clk) begin
+    if (reset)
+      store <= 1'b0;
+    else
+      store <= high_write;
+  end
+
+  assign weight_enable  = low_write || high_write || store;
+  assign weight_write   = low_write || store;
+  assign weight_address = store ? {1'b0, store_word} : {1'b1, address[5:1]};
+  assign weight_data    = {weight_high, store ? weight_staged : data};
 
   // =========================================================================
   // Bias and scale, one clock gate per word

@@ -14,8 +14,9 @@ module slice_mac_array #(
   input  wire         point_last,
   output wire         point_take,
 
+  input  wire         config_enable,
   input  wire         config_write,
-  input  wire [4:0]   config_address,
+  input  wire [5:0]   config_address,
   input  wire [255:0] config_data,
 
   input  wire         bist_en,
@@ -94,8 +95,8 @@ module slice_mac_array #(
   // Weight memory
   // =========================================================================
 
-  wire       memory_ce      = config_write || running;
-  wire [5:0] memory_address = config_write ? {1'b0, config_address} : {1'b0, word};
+  wire       memory_ce      = config_enable || running;
+  wire [5:0] memory_address = config_enable ? config_address : {1'b0, word};
 
   pfn_sram_64x256 u_weight (
     .clk       (clk),

@@ -152,6 +152,7 @@ module jacana_pfn (
   wire         snapshot_ack;
   wire         tap_bist_req;
   wire         tap_stat_req;
+  wire         tap_ack_seen;
   reg          slices_ready;
 
   // per-slice pins
@@ -293,23 +294,25 @@ module jacana_pfn (
     .err_order     (err_order),
     .merge_latency (hs_latency[0]),
     .snapshot      (snapshot),
-    .snapshot_ack  (snapshot_ack)
+    .snapshot_ack  (snapshot_ack),
+    .tap_ack_seen  (tap_ack_seen)
   );
 
   pfn_tap u_tap (
-    .tap_tck       (tap_tck),
-    .tap_tms       (tap_tms),
-    .tap_tdi       (tap_tdi),
-    .tap_trst_n    (tap_trst_n),
-    .tap_tdo       (tap_tdo),
-    .tap_tdo_en    (tap_tdo_en),
-    .bist_req      (tap_bist_req),
-    .stat_req      (tap_stat_req),
-    .mbist_done    (mbist_done),
-    .mbist_refused (mbist_refused),
-    .mbist_fail    (mbist_fail),
-    .snapshot      (snapshot),
-    .snapshot_ack  (snapshot_ack)
+    .tap_tck           (tap_tck),
+    .tap_tms           (tap_tms),
+    .tap_tdi           (tap_tdi),
+    .tap_trst_n        (tap_trst_n),
+    .tap_tdo           (tap_tdo),
+    .tap_tdo_en        (tap_tdo_en),
+    .bist_req          (tap_bist_req),
+    .stat_req          (tap_stat_req),
+    .mbist_done        (mbist_done),
+    .mbist_refused     (mbist_refused),
+    .mbist_fail        (mbist_fail),
+    .snapshot          (snapshot),
+    .snapshot_ack      (snapshot_ack),
+    .snapshot_ack_seen (tap_ack_seen)
   );
 
   // =========================================================================

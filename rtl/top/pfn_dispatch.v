@@ -130,6 +130,7 @@ module pfn_dispatch (
   reg  [15:0]  threshold;
   reg          threshold_one;
   reg  [8:0]   config_addr;
+  reg          config_gap;
 
   wire         is_chunk_head;
   wire         is_points;
@@ -173,7 +174,7 @@ module pfn_dispatch (
   assign send_points  = is_points & credit_ok[piece_slice];
   assign push_marker  = is_end & ~tile_open & ~tq_full;
   assign barrier_open = is_config_head & (&credit_full) & slices_idle;
-  assign send_config  = is_config_data;
+  assign send_config  = is_config_data & ~config_gap;
 
   // addresses past 0xFF are not in the map and are not sent
   assign config_open  = ~config_addr[8];
@@ -256,6 +257,15 @@ module pfn_dispatch (
       config_addr <= {1'b0, pk_data[15:8]};
     else if (send_config)
       config_addr <= config_addr + 9'd1;
+  end
+
+  // A slice stores a weight word in the cycle after its high half, so no
+  // configuration word follows a high half directly.
+  always @(posedge clk) begin
+    if (!rst_n)
+      config_gap <= 1'b0;
+    else
+      config_gap <= send_config & (config_addr < 9'h028) & config_addr[0];
   end
 
   // a threshold of 0 is taken as 1

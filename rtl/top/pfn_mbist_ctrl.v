@@ -28,7 +28,8 @@ module pfn_mbist_ctrl (
   input  wire [15:0]  err_order,
   input  wire [2:0]   merge_latency,
   output wire [82:0]  snapshot,
-  output wire         snapshot_ack
+  output wire         snapshot_ack,
+  input  wire         tap_ack_seen
 );
 
   localparam [1:0] BIST_IDLE  = 2'd0;
@@ -42,6 +43,7 @@ module pfn_mbist_ctrl (
 
   wire bist_req;
   wire stat_req;
+  wire ack_seen;
 
   pfn_sync u_bist_sync (
     .clk (clk),
@@ -55,12 +57,20 @@ module pfn_mbist_ctrl (
     .q   (stat_req)
   );
 
+  pfn_sync u_seen_sync (
+    .clk (clk),
+    .d   (tap_ack_seen),
+    .q   (ack_seen)
+  );
+
   // =========================================================================
   // BIST start and result
   // =========================================================================
 
   // The previous request resets to 1, so a request already high at the
-  // end of a core reset is not taken as an edge.
+  // end of a core reset is not taken as an edge. The fail bits keep their
+  // value through a core reset and are loaded only when done rises, since
+  // the TAP may still see the old done for two TCK edges.
   reg          request_prev;
   reg  [1:0]   state;
   reg  [2:0]   check_count;
@@ -88,7 +98,6 @@ module pfn_mbist_ctrl (
       start_q      <= 1'b0;
       done_q       <= 1'b0;
       refused_q    <= 1'b0;
-      fail_q       <= 72'd0;
     end else begin
       request_prev <= bist_req;
       start_q      <= accept_run;
@@ -107,7 +116,6 @@ module pfn_mbist_ctrl (
             state     <= BIST_CLEAR;
             done_q    <= 1'b0;
             refused_q <= 1'b0;
-            fail_q    <= 72'd0;
           end else if (check_end) begin
             state     <= BIST_IDLE;
             refused_q <= 1'b1;
@@ -123,13 +131,17 @@ module pfn_mbist_ctrl (
           if (bist_done_all) begin
             state  <= BIST_IDLE;
             done_q <= 1'b1;
-            fail_q <= bist_fail;
           end
           if (request_edge)
             refused_q <= 1'b1;
         end
       endcase
     end
+  end
+
+  always @(posedge clk) begin
+    if ((state == BIST_RUN) && bist_done_all && rst_n)
+      fail_q <= bist_fail;
   end
 
   assign bist_block    = (state != BIST_IDLE);
@@ -143,26 +155,35 @@ module pfn_mbist_ctrl (
   // =========================================================================
 
   // The snapshot is copied one cycle before the acknowledge changes, so it
-  // is stable by the time the TAP sees the new acknowledge.
+  // is stable by the time the TAP sees the new acknowledge. A core reset
+  // keeps the snapshot and sets the acknowledge unequal to the request, and
+  // a copy waits until the TAP has seen the acknowledge as it stands, since
+  // until then the TAP may still take the old snapshot as valid.
   reg          ack_q;
   reg          copy_pending;
   reg          copy_value;
   reg  [82:0]  snapshot_q;
+  wire         copy_start;
+
+  assign copy_start = ~copy_pending & (stat_req != ack_q) & (ack_seen == ack_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ack_q        <= 1'b0;
+      ack_q        <= ~stat_req;
       copy_pending <= 1'b0;
       copy_value   <= 1'b0;
-      snapshot_q   <= 83'd0;
     end else if (copy_pending) begin
       ack_q        <= copy_value;
       copy_pending <= 1'b0;
-    end else if (stat_req != ack_q) begin
-      snapshot_q   <= {merge_latency, err_order, err_range, err_field, err_stray, err_length};
+    end else if (copy_start) begin
       copy_value   <= stat_req;
       copy_pending <= 1'b1;
     end
+  end
+
+  always @(posedge clk) begin
+    if (copy_start && rst_n)
+      snapshot_q <= {merge_latency, err_order, err_range, err_field, err_stray, err_length};
   end
 
   assign snapshot     = snapshot_q;

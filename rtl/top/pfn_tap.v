@@ -19,7 +19,8 @@ module pfn_tap (
   input  wire         mbist_refused,
   input  wire [71:0]  mbist_fail,
   input  wire [82:0]  snapshot,
-  input  wire         snapshot_ack
+  input  wire         snapshot_ack,
+  output wire         snapshot_ack_seen
 );
 
   localparam [3:0] EXIT2_DR   = 4'h0;
@@ -92,18 +93,24 @@ module pfn_tap (
   reg  [3:0] ir;
 
   always @(posedge tap_tck or negedge tap_trst_n) begin
-    if (!tap_trst_n) begin
+    if (!tap_trst_n)
       ir_shift <= 4'b0001;
-      ir       <= IR_IDCODE;
-    end else begin
-      case (state)
-        RESET:      ir       <= IR_IDCODE;
-        CAPTURE_IR: ir_shift <= 4'b0001;
-        SHIFT_IR:   ir_shift <= {tap_tdi, ir_shift[3:1]};
-        UPDATE_IR:  ir       <= ir_shift;
-        default:    ir       <= ir;
-      endcase
-    end
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tap_tdi, ir_shift[3:1]};
+  end
+
+  // The instruction and the request bits change on the falling edge of TCK
+  // in the update states and in Test-Logic-Reset, as IEEE 1149.1 asks, so
+  // they take effect while TCK stays low.
+  always @(negedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n)
+      ir <= IR_IDCODE;
+    else if (state == RESET)
+      ir <= IR_IDCODE;
+    else if (state == UPDATE_IR)
+      ir <= ir_shift;
   end
 
   // =========================================================================
@@ -131,6 +138,8 @@ module pfn_tap (
     .d   (snapshot_ack),
     .q   (ack_sync)
   );
+
+  assign snapshot_ack_seen = ack_sync;
 
   // =========================================================================
   // Data registers
@@ -178,7 +187,7 @@ module pfn_tap (
       dr_shift <= shifted;
   end
 
-  always @(posedge tap_tck or negedge tap_trst_n) begin
+  always @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       bist_req_q <= 1'b0;
       stat_req_q <= 1'b0;

@@ -298,7 +298,10 @@ Reset           Minimum length          Release                             Dela
 ==============  ======================  ==================================  ======================================
 ``rst_n``       32 ``clk`` cycles with  Synchronised on ``clk`` inside      One ``clk`` period (714 ps, 5 ns in
                 ``clk`` running                                             ``shift``)
-``tap_trst_n``  One TCK period          Not synchronised, with TMS high     10 ns
+``tap_trst_n``  One TCK period          Not synchronised, at least 10 ns    10 ns
+                                        before the first rising edge of
+                                        TCK to be decoded, with TMS high
+                                        until that edge
 ==============  ======================  ==================================  ======================================
 
 At power-up both resets are asserted together and may be released in either

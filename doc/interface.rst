@@ -68,10 +68,12 @@ Type  Packet             Beats
 3     Frame end          1
 ====  =================  ================================================
 
+Header bits that a packet type does not use are ignored.
+
 2.1 Pillar chunk
 ----------------
 
-The pillar chunk header carries the fields below. Reserved bits are ignored.
+The pillar chunk header carries the fields below.
 
 =========  ======  ========================================================
 Bits       Field   Meaning
@@ -112,7 +114,8 @@ their results are combined by maximum.
 
 Bits [15:8] of the header hold the start address. Data beat k writes the
 128-bit register word at start address + k. Writes to addresses that the map
-in section 4 does not list are ignored.
+in section 4 does not list are ignored. Addresses past 0xFF are not in the
+map, so their writes are ignored.
 
 2.3 Frame end
 -------------
@@ -211,9 +214,10 @@ last. A frame holds exactly 64 x W x H beats.
 Chunk tile indices must not decrease within a frame (order rule), but tiles
 may be skipped, and one tile may take any number of chunks.
 
-A frame starts with its first pillar chunk or frame end after reset or after
-the previous frame end. It takes the canvas size that the register holds at
-that moment, so a size written during a frame applies to the next one.
+A frame starts with its first accepted pillar chunk or frame end after reset
+or after the previous frame end. It takes the canvas size that the register
+holds at that moment, so a size written during a frame applies to the next
+one.
 
 3.5 Configuration ordering
 --------------------------
@@ -238,10 +242,10 @@ Address        Reset       Contents
 0x00 to 0x27   none        Weights: see 4.1
 0x40 to 0x4F   0           Bias: word 0x40+k, bits [32i+23:32i] is ``bias[4k+i]``, i = 0 to 3; bits [32i+31:32i+24] ignored
 0x50 to 0x57   0           Scale: word 0x50+k, bits [16i+15:16i] is ``scale[8k+i]``, i = 0 to 7
-0x60           0           Shifts: bits [4f+3:4f] is ``shift[f]``, f = 0 to 9; bits [44:40] ``out_shift``
-0x61           0           Offsets: [15:0] ``offset_x``, [31:16] ``offset_y``, [47:32] ``offset_z``, [63:48] ``offset_i``, [79:64] ``offset_t``, each signed
-0x62           0           Cell centre: [15:0] ``origin_x`` (signed), [31:16] ``origin_y`` (signed), [47:32] ``pitch`` (unsigned)
-0x70           see text    Control: [6:0] canvas width in tiles, [14:8] canvas height in tiles, [31:16] piece threshold in beats
+0x60           0           Shifts: bits [4f+3:4f] is ``shift[f]``, f = 0 to 9; bits [44:40] ``out_shift``, other bits ignored
+0x61           0           Offsets: [15:0] ``offset_x``, [31:16] ``offset_y``, [47:32] ``offset_z``, [63:48] ``offset_i``, [79:64] ``offset_t``, each signed, other bits ignored
+0x62           0           Cell centre: [15:0] ``origin_x`` (signed), [31:16] ``origin_y`` (signed), [47:32] ``pitch`` (unsigned), other bits ignored
+0x70           see text    Control: [6:0] canvas width in tiles, [14:8] canvas height in tiles, [31:16] piece threshold in beats, other bits ignored
 =============  ==========  ==========================================================
 
 The control word resets to a 64 x 64-tile canvas and a threshold of 16. A
@@ -270,8 +274,9 @@ byte ``s * C + j``.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
 register. The instruction register captures 0001 in Capture-IR.
 ``tap_trst_n`` resets the controller to Test-Logic-Reset at once and
-releases it without a synchroniser, so the first rising edge of TCK after the
-release is already decoded. TDO changes on the falling edge of TCK.
+releases it without a synchroniser. A rising edge of TCK at least half a
+period (10 ns) after the release is decoded, and TMS must be held high until
+then. TDO changes on the falling edge of TCK.
 
 5.1 Instructions
 ----------------
@@ -325,7 +330,8 @@ arrives while a run is in progress is refused, and the run goes on. ``done``
 and ``fail`` are cleared when a run starts. ``refused`` is set when a request
 edge is refused and cleared when a run starts. A run is started only by a
 rising edge seen after reset, so a request that is already high when ``rst_n``
-is released starts nothing.
+is released starts nothing. A request edge that comes before ``pt_tready`` has
+risen after a core reset can be refused.
 
 5.3 Status snapshot
 -------------------
@@ -366,7 +372,7 @@ after the release waits and is then accepted normally.
 A core reset alone clears the canvas, the configuration registers, the error
 counters and the BIST results, and aborts a BIST run. The TAP keeps its state.
 A BIST request that is high at the release starts nothing. Weight memory
-contents are kept.
+contents are kept unless the reset aborts a BIST run.
 
 6.2 TAP reset
 -------------
@@ -389,12 +395,13 @@ registers. The ports are listed in the table below.
 Port              Dir    Width  Function
 ================  =====  =====  =============================================================
 clk               in     1      Core clock
-rst_n             in     1      Synchronous reset, active low, from the top's registered reset
+rst_n             in     1      Synchronous reset, active low, from the top's registered reset,
+                                held low for at least 32 cycles
 rst_done          out    1      1 once the slice has left reset
 dp_valid          in     1      Dispatch beat for this slice
 dp_kind           in     2      0 chunk header, 1 point pair, 2 tile close, 3 configuration word
-dp_addr           in     8      Configuration word address (kind 3)
-dp_data           in     128    Header beat, point pair or configuration word
+dp_addr           in     8      Configuration word address, read with kind 3 only
+dp_data           in     128    Header beat, point pair or configuration word, ignored with kind 2
 dp_credit         out    1      One-cycle pulse for each point-buffer entry freed
 dp_idle           out    1      No entry in the point buffer and no work in flight
 rd_req_valid      in     1      Canvas cell read request

@@ -56,8 +56,10 @@ allowed for.
 ---------
 
 The load is a frame of 10.4 M points (eight lidars, ten sweeps) every 20 ms.
-At 1.4 GHz a frame has 28.0 M cycles, which allows 2.692 cycles per point. A
-point needs 640 multiply-accumulates (10 features for each of 64 channels).
+At 1.4 GHz a frame has 28.0 M cycles, which allows 2.692 cycles per point.
+The rate must hold for chunks of 1 to 32 points at any tile density while
+``cv_tready`` is high. The canvas stream also needs 64 cycles a tile. A point
+needs 640 multiply-accumulates (10 features for each of 64 channels).
 
 2.2 Column count
 ----------------
@@ -610,9 +612,10 @@ second synchroniser at the east end serves ``cv_tvalid``, so that this path
 stays within the time left at the canvas port.
 After the release ``pt_tready`` opens only when all eight slices report
 ``rst_done``. The TAP's registers reset asynchronously on ``tap_trst_n``,
-with no release synchroniser, so they are defined while ``tck`` is stopped and
-the first TCK edge after the release is already decoded. No latches are used
-outside the clock-gate cell.
+with no release synchroniser, so they are defined while ``tck`` is stopped.
+The constraints bound the release to half a TCK period, so a rising edge of
+TCK at least 10 ns after the release is decoded, and TMS is held high until
+then. No latches are used outside the clock-gate cell.
 
 The minimum lengths and what each reset does alone are given in the table
 below, as the Jacana-PFN Interface Specification (section 6) binds them.

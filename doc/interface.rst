@@ -262,7 +262,10 @@ feature ``f = t mod 10`` for the channels of parity ``h = t div 10``. Byte b
 bytes 0 to 15 of word t and address ``2t + 1`` bytes 16 to 31, byte k in bits
 [8k+7:8k]. The low half must be written before the high half, either earlier in
 the same packet or in an earlier packet, because the word is stored when its
-high half arrives.
+high half arrives. Each word keeps its own low half, so a low half written to
+another word in between does not change it. A later packet may rewrite only
+the high half of a word, which then pairs with the last low half written to
+that word.
 
 This layout does not depend on ``COLUMNS``: a slice with C columns takes
 ``S = ceil(32 / C)`` cycles per word, and in sub-cycle s column j multiplies
@@ -425,9 +428,12 @@ scan_out          out    4      Scan chain outputs
 A chunk header, a point pair and a tile close each take one entry of the
 256-entry point buffer. The top starts with 256 credits for each slice and
 sends a beat only against a credit. A configuration word takes no entry and is
-applied on arrival; the top sends it only while the slice is idle. A tile
-close follows the last point of a tile in this slice. The first chunk after a
-tile close opens the other tile bank, and waits until that bank is free.
+applied on arrival; the top sends it only while the slice is idle. The slice
+stores a weight word in the cycle after its high half, so a kind-3 word to an
+odd address below 0x28 must not be followed in the next cycle by another
+kind-3 word. The top never does so. A tile close follows the last point of a
+tile in this slice. The first chunk after a tile close opens the other tile
+bank, and waits until that bank is free.
 
 ``dp_idle`` falls no later than the ``dp_credit`` pulse of the entry being
 processed, both are registered alike, and ``dp_idle`` stays 0 until every

@@ -270,8 +270,11 @@ are back at 256 and every slice reports ``dp_idle`` in the same cycle. Because
 and travels back alike, this means that every chunk dispatched before the
 packet has been merged. The data beats then go to all slices as configuration
 words (kind 3), beat k to address start + k. The point stream stalls behind
-the barrier. A slice applies a word on arrival and writes a weight word into
-its weight SRAM when the high half arrives.
+the barrier. A slice applies a word on arrival, and stores a weight word in
+its weight SRAM in the cycle after the high half (section 6.3). The
+dispatcher therefore sends no configuration word in the cycle after a weight
+high half (an odd address below 0x28), so each weight high half adds one
+cycle to the packet's drain and to the stall behind it.
 
 5 Readout and eviction
 ======================
@@ -360,6 +363,7 @@ control word, which it ignores. Its units are listed in the table below.
 ======================  =====================================================================
 Unit                    Function
 ======================  =====================================================================
+``slice_config``        Configuration registers, weight word staging in the weight SRAM
 ``slice_point_buffer``  Two 256x64 SRAMs at one address, 256 entries in order, entry kind in
                         flops, a credit for each entry read
 ``slice_feature``       Ten INT8 features per point, cell centre once per chunk
@@ -398,7 +402,7 @@ its 20 words.
 6.3 MAC array
 -------------
 
-The weight SRAM holds the 20 weight words at addresses 0 to 19. Word t
+The weight SRAM holds the 20 weight words in rows 0 to 19. Word t
 carries feature ``f = t mod 10`` for channels of parity ``h = t div 10``, and
 byte b of the word is the weight of channel ``2b + h``. In sub-cycle s of a
 word (s = 0 to S-1) column j multiplies byte ``b = s COLUMNS + j`` by feature
@@ -417,6 +421,16 @@ each word is read once and held for its S sub-cycles.
 The 256-bit word fans out to all columns, so it is registered again for each
 group of columns. Multiplier operands are registered, and the 20-bit
 accumulate is exact for ten products.
+
+A weight word arrives as two configuration words, and each word must keep
+its own low half until its high half comes, in the same packet or a later
+one. ``slice_config`` writes the low half of word t into row 32 + t of the
+weight SRAM, so rows 32 to 51 hold the staged low halves. The high half
+reads that row back, and the whole word is written into row t in the next
+cycle, in which the top sends no configuration word. Staging in the SRAM
+keeps every low half without a register file of 20 words, which the slice's
+area could not hold. The staged rows are kept by a core reset like the
+words, and BIST overwrites them with the rest of the SRAM.
 
 6.4 Requantization
 ------------------
@@ -549,15 +563,16 @@ Row queue           ``fakeram7_64x256``   33.25 x 46.8  3, 4       2      16
 Tile, two banks     ``fakeram7_64x256``   33.25 x 46.8  5 to 8     4      32
 ==================  ====================  ============  =========  =====  =====
 
-Both macros give read data 0.218 ns after the clock edge, need 0.050 ns of
-setup and 0.050 ns of hold on every input at every corner, and read the old
-word on a write. Their signal pins lie on the left edge on M4 and their supply
-stripes on M4, so every macro is placed R0 or MY only, with its pins facing
-the logic. The kit's timing view is a single
-typical one, so the sign-off derates these macros by 10%, and all SRAM timing
-and power figures rest on abstract models and are estimates. The kit's
-simulation model of the 64x256 macro is an empty stub, so the project keeps
-its own models of both macros.
+The weight memory holds the 20 weight words in rows 0 to 19 and their staged
+low halves in rows 32 to 51 (section 6.3). Both macros give read data 0.218 ns
+after the clock edge, need 0.050 ns of setup and 0.050 ns of hold on every
+input at every corner, and read the old word on a write. Their signal pins lie
+on the left edge on M4 and their supply stripes on M4, so every macro is
+placed R0 or MY only, with its pins facing the logic. The kit's timing view is
+a single typical one, so the sign-off derates these macros by 10%, and all
+SRAM timing and power figures rest on abstract models and are estimates. The
+kit's simulation model of the 64x256 macro is an empty stub, so the project
+keeps its own models of both macros.
 
 8 Clocks, resets and test
 =========================

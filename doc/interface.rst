@@ -275,17 +275,16 @@ byte ``s * C + j``.
 =====
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
-register. The instruction register captures 0001 in Capture-IR.
-``tap_trst_n`` resets the controller to Test-Logic-Reset at once and
-releases it without a synchroniser. A rising edge of TCK at least half a
-period (10 ns) after the release is decoded, and TMS must be held high until
-then. TDO changes on the falling edge of TCK.
+register. The instruction register captures 0001 in Capture-IR and is loaded
+on the falling edge of TCK in Update-IR. ``tap_trst_n`` resets the controller
+to Test-Logic-Reset at once and releases it without a synchroniser. A rising
+edge of TCK at least half a period (10 ns) after the release is decoded, and
+TMS must be held high until then. TDO changes on the falling edge of TCK.
 
 5.1 Instructions
 ----------------
 
-The instructions are listed below. Codes not listed select BYPASS. IDCODE is
-selected in Test-Logic-Reset.
+The instructions are listed below. Codes not listed select BYPASS.
 
 ====  ============  ======  ======================================================
 Code  Instruction   Length  Data register
@@ -300,7 +299,11 @@ Code  Instruction   Length  Data register
 
 The manufacturer field of IDCODE is zero and is set at integration. Data
 registers shift least significant bit first. MBIST_CTRL and STAT_CTRL are
-updated on Update-DR and reset to 0 by ``tap_trst_n`` or Test-Logic-Reset.
+loaded on the falling edge of TCK in Update-DR. In Test-Logic-Reset, IDCODE is
+selected and both request bits are cleared on the falling edge of TCK, and
+``tap_trst_n`` does the same at once. A request therefore takes effect with
+TCK stopped low after that falling edge, and the BIST run or the snapshot
+starts a few ``clk`` cycles later.
 
 5.2 Memory BIST
 ---------------
@@ -321,7 +324,7 @@ Bits     Field    Meaning
 =======  =======  ==============================================================
 0        done     The last accepted run has finished (synchronised to TCK)
 1        refused  The last request edge was refused (synchronised to TCK)
-73:2     fail     Fail bit of SRAM ``9s + m`` of slice s, valid when done is 1
+73:2     fail     Fail bit of SRAM ``9s + m`` of slice s, 0 whenever done reads 0
 =======  =======  ==============================================================
 
 The SRAMs of a slice are numbered m = 0 to 8: point memories 0 and 1, weight
@@ -330,18 +333,26 @@ low and high halves 5 and 6, tile bank 1 low and high halves 7 and 8.
 
 The request must fall before the next run can start. A request edge that
 arrives while a run is in progress is refused, and the run goes on. ``done``
-and ``fail`` are cleared when a run starts. ``refused`` is set when a request
-edge is refused and cleared when a run starts. A run is started only by a
-rising edge seen after reset, so a request that is already high when ``rst_n``
-is released starts nothing. A request edge that comes before ``pt_tready`` has
-risen after a core reset can be refused.
+is cleared when a run starts, and the fail bits are loaded in the cycle in
+which it rises. ``refused`` is set when a request edge is refused and cleared
+when a run starts. A run is started only by a rising edge seen after reset, so
+a request that is already high when ``rst_n`` is released starts nothing. A
+request edge that comes before ``pt_tready`` has risen after a core reset can
+be refused.
+
+A core reset clears ``done`` and ``refused`` and keeps the fail bits. A
+capture that meets a core reset therefore reads either the result from before
+it (done 1 with its fail bits) or done 0 with fail 0, never a mix. After a
+core reset alone MBIST_STATUS reads done 0, refused 0 and fail 0 once the
+TAP's synchronisers have passed the cleared bits (two TCK edges).
 
 5.3 Status snapshot
 -------------------
 
 Every change of the snapshot request copies the counters into a snapshot and
 then sets the acknowledge equal to the request. The STATUS register captures
-the fields below, which are valid when ``ack`` equals the request.
+the fields below, which are valid when ``ack`` equals the request and read 0
+otherwise.
 
 =======  ===============  ========================================================
 Bits     Field            Meaning
@@ -357,6 +368,18 @@ Bits     Field            Meaning
 
 Each counter is 16 bits, saturates at 0xFFFF and is cleared by ``rst_n``.
 
+A core reset keeps the snapshot and sets the acknowledge unequal to the
+request. Once the TAP has seen that acknowledge, the counters as they stand
+after the reset are copied into the snapshot and the acknowledge is set equal
+to the request again. After a core reset alone, STATUS first reads either the
+snapshot from before the reset, still valid, or ``ack`` unequal to the
+request. A few TCK cycles after the release it reads a valid snapshot of the
+counters after the reset. A capture that reads ``ack`` equal to the request
+always takes a whole snapshot, from before the reset or after it. A change of
+STAT_CTRL that meets a core reset, from a few ``clk`` cycles before it until
+the TAP has seen the acknowledge change, can be answered by the snapshot from
+before the reset.
+
 6 Resets
 ========
 
@@ -365,17 +388,20 @@ Each counter is 16 bits, saturates at 0xFFFF and is cleared by ``rst_n``.
 
 ``rst_n`` asserts asynchronously and releases through a synchroniser on
 ``clk``. It must stay low for at least 32 ``clk`` cycles with ``clk`` running.
-This clears every register on ``clk``, including those behind clock gates, the
-reset stages to the slices and the credit counters. ``pt_tready`` and
-``cv_tvalid`` fall in the cycle in which ``rst_n`` falls and stay low during
-the reset. After the release ``pt_tready`` rises only when every slice has
-left reset, a few tens of cycles later. A beat offered in the first cycle
+This clears every control register on ``clk``, including those behind clock
+gates, the reset stages to the slices and the credit counters. ``pt_tready``
+and ``cv_tvalid`` fall in the cycle in which ``rst_n`` falls and stay low
+during the reset. After the release ``pt_tready`` rises only when every slice
+has left reset, a few tens of cycles later. A beat offered in the first cycle
 after the release waits and is then accepted normally.
 
 A core reset alone clears the canvas, the configuration registers, the error
-counters and the BIST results, and aborts a BIST run. The TAP keeps its state.
-A BIST request that is high at the release starts nothing. Weight memory
-contents are kept unless the reset aborts a BIST run.
+counters and the BIST ``done`` and ``refused`` bits, and aborts a BIST run. It
+keeps the BIST fail bits and the status snapshot, and sections 5.2 and 5.3
+give what MBIST_STATUS and STATUS read afterwards. The TAP keeps its state. A
+BIST request that is high at the release starts nothing. Weight memory
+contents, the low halves of section 4.1 included, are kept unless the reset
+aborts a BIST run.
 
 6.2 TAP reset
 -------------

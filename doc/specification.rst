@@ -619,8 +619,10 @@ behind closed gates.
 Both resets assert asynchronously. ``rst_n`` releases through a
 ``pfn_reset_sync`` on ``clk``. Beyond it every ``clk`` register has a
 synchronous reset, or none for pure datapath registers, because ASAP7's scan
-flip-flops have no asynchronous reset. The reset reaches the slices through
-registered stages, and each slice registers it once more inside.
+flip-flops have no asynchronous reset. The BIST fail bits and the status
+snapshot have no reset either, since a core reset keeps them (section 8.5).
+The reset reaches the slices through registered stages, and each slice
+registers it once more inside.
 ``pt_tready`` and ``cv_tvalid`` are forced low straight from the synchroniser
 output, so neither port accepts a transfer in the cycle the reset asserts. A
 second synchroniser at the east end serves ``cv_tvalid``, so that this path
@@ -638,11 +640,12 @@ below, as the Jacana-PFN Interface Specification (section 6) binds them.
 ==============  ===================  ==============================================================
 Reset           Minimum length       Effect when asserted alone
 ==============  ===================  ==============================================================
-``rst_n``       32 ``clk`` cycles,   Clears every ``clk`` register, the canvas (by its valid bits),
-                ``clk`` running      the configuration registers, the error counters and the BIST
-                                     results, and aborts a BIST run. The TAP and the weight memory
-                                     keep their contents. A BIST request high at the release starts
-                                     nothing.
+``rst_n``       32 ``clk`` cycles,   Clears every ``clk`` control register, the canvas (by its valid
+                ``clk`` running      bits), the configuration registers, the error counters and the
+                                     BIST done and refused bits, and aborts a BIST run. The TAP, the
+                                     BIST fail bits and the status snapshot keep their contents, and
+                                     so does the weight memory unless a BIST run is aborted. A BIST
+                                     request high at the release starts nothing.
 ``tap_trst_n``  One TCK period       Puts the TAP in Test-Logic-Reset with IDCODE selected and clears
                                      both request bits. ``clk`` logic is untouched, and a BIST run
                                      in progress finishes.
@@ -669,16 +672,23 @@ that a slice sent just before its own reset arrived.
 The crossings between ``clk`` and ``tck`` are listed below. Every other signal
 stays in one domain.
 
-=======================================  ==========  ==============================================
+=======================================  ==========  ==================================================
 Signal                                   Direction   Scheme
-=======================================  ==========  ==============================================
+=======================================  ==========  ==================================================
 BIST request, snapshot request           tck to clk  Level through ``pfn_sync``
 done, refused, snapshot acknowledge      clk to tck  Level through ``pfn_sync``
-72 fail bits, counters, merge latency    clk to tck  Held stable, captured only after the
-                                                     synchronised done or acknowledge
+Acknowledge as seen by the TAP           tck to clk  Level through a further ``pfn_sync``
+72 fail bits                             clk to tck  Loaded in the cycle in which done rises and kept
+                                                     by a core reset. Captured as 0 while the
+                                                     synchronised done is 0
+Snapshot (counters, merge latency)       clk to tck  Copied one cycle before the acknowledge changes,
+                                                     once the TAP has seen the acknowledge as it
+                                                     stands, and kept by a core reset. Captured as 0
+                                                     while the synchronised acknowledge differs from
+                                                     the request
 ``rst_n``                                pin to clk  ``pfn_reset_sync``
 ``tap_trst_n``                           pin to tck  Asynchronous reset of the TAP registers
-=======================================  ==========  ==============================================
+=======================================  ==========  ==================================================
 
 8.4 Scan
 --------
@@ -711,10 +721,26 @@ the tile order queue empty and the egress empty. Otherwise the request is
 refused and the refusal is reported in the MBIST_STATUS register.
 
 During a run ``pt_tready`` and ``cv_tvalid`` are held low. The start pulse
-goes to all slices, and their done and 72 fail bits return to the TAP, which
-reads the fail bits only after the synchronised done. The SRAM contents,
-weights included, are undefined afterwards, while the configuration registers
-in flip-flops are kept.
+goes to all slices, and their done and 72 fail bits return to
+``pfn_mbist_ctrl``. The SRAM contents, weights included, are undefined
+afterwards, while the configuration registers in flip-flops are kept. The
+fail bits are loaded in the cycle in which done rises and have no reset, and
+the TAP shows them as 0 while its synchronised done reads 0. A core reset
+clears done and refused and keeps the fail bits, so a capture that meets the
+reset reads either the earlier result with done 1 or done 0 with fail 0,
+never a mix.
+
+A change of the snapshot request copies the error counters and the merge
+latency into a snapshot register, and the acknowledge follows the request
+one cycle later. The TAP shows the snapshot only while its synchronised
+acknowledge equals the request. The acknowledge returns from ``tck`` to
+``clk`` through one more ``pfn_sync``, and a copy waits until that returned
+value equals the acknowledge as it stands, because until then the TAP may
+still take the present snapshot as valid. A core reset clears the counters,
+keeps the snapshot and sets the acknowledge unequal to the request. Once the
+TAP has seen that acknowledge, the counters as they stand after the release
+are copied and the acknowledge is set equal to the request again. The TAP
+therefore never takes a snapshot as valid while it changes.
 
 9 Floorplan
 ===========

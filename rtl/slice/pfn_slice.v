@@ -159,7 +159,7 @@ module pfn_slice #(
     .weight_write   (weight_write),
     .weight_address (weight_address),
     .weight_data    (weight_data),
-    .weight_staged  (weight_rdata[127:0]),
+    .weight_staged  (weight_rdata[255:128]),
     .bias_flat      (bias_flat),
     .scale_flat     (scale_flat),
     .shifts         (shifts),

@@ -31,36 +31,43 @@ module slice_config (
   // Weight words, stored when the high half arrives
   // =========================================================================
 
-  // A low half is staged in row 32 + t of the weight memory. The high half
-  // reads it back and stores the word in the next cycle, in which the top
-  // sends no configuration word. Staging in the memory keeps every word's
-  // low half without a register file of 20 words.
-  reg  [127:0] weight_high;
-  reg          store;
-  reg  [4:0]   store_word;
+  // Each half is written into the weight memory in the cycle after it
+  // arrives, in which the top sends no configuration word. A low half goes
+  // into the upper bits of row 32 + t, where the high half reads it back
+  // as it arrives, so every word keeps its own low half without a register
+  // file of 20 words.
+  reg  [127:0] weight_half;
+  reg  [5:0]   weight_row;
+  reg          weight_pending;
+  wire         half_clk;
 
   wire weight_range = (address < 8'h28);
-  wire low_write    = write && weight_range && !address[0];
-  wire high_write   = write && weight_range && address[0];
+  wire half_write   = write && weight_range;
+  wire high_write   = half_write && address[0];
 
-  always @(posedge clk) begin
-    if (high_write) begin
-      weight_high <= data;
-      store_word  <= address[5:1];
-    end
+  pfn_clock_gate u_half_gate (
+    .clk     (clk),
+    .en      (half_write),
+    .test_en (scan_en),
+    .gclk    (half_clk)
+  );
+
+  always @(posedge half_clk) begin
+    weight_half <= data;
+    weight_row  <= {!address[0], address[5:1]};
   end
 
   always @(posedge clk) begin
     if (reset)
-      store <= 1'b0;
+      weight_pending <= 1'b0;
     else
-      store <= high_write;
+      weight_pending <= half_write;
   end
 
-  assign weight_enable  = low_write || high_write || store;
-  assign weight_write   = low_write || store;
-  assign weight_address = store ? {1'b0, store_word} : {1'b1, address[5:1]};
-  assign weight_data    = {weight_high, store ? weight_staged : data};
+  assign weight_enable  = weight_pending || high_write;
+  assign weight_write   = weight_pending;
+  assign weight_address = weight_pending ? weight_row : {1'b1, address[5:1]};
+  assign weight_data    = {weight_half, weight_staged};
 
   // =========================================================================
   // Bias and scale, one clock gate per word

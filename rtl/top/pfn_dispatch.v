@@ -259,13 +259,13 @@ module pfn_dispatch (
       config_addr <= config_addr + 9'd1;
   end
 
-  // A slice stores a weight word in the cycle after its high half, so no
-  // configuration word follows a high half directly.
+  // A slice writes each weight half into its memory in the cycle after it
+  // arrives, so no configuration word follows a weight half directly.
   always @(posedge clk) begin
     if (!rst_n)
       config_gap <= 1'b0;
     else
-      config_gap <= send_config & (config_addr < 9'h028) & config_addr[0];
+      config_gap <= send_config & (config_addr < 9'h028);
   end
 
   // a threshold of 0 is taken as 1

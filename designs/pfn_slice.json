@@ -60,7 +60,8 @@
       "+test=bist",
       "+test=bist +sram_fault=u_slice_6.u_point_buffer.u_point0.u_macro +fault_bit=54 +sram_fault_zero=u_slice_7.u_row_queue.u_low.u_macro +sram_fault_zero_word=63 +fault_bit_zero=66 +sram_fault_open=u_slice_6.u_row_queue.u_low.u_macro +fault_bit_open=57",
       "+test=tap",
-      "+test=weights"
+      "+test=weights",
+      "+test=tap_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -357,7 +357,7 @@ table below.
        on the views from before the slice's ECO stage.
      - runs r34, r37, r38 and r44 to r47; ``port_picks``
    * - J3
-     - The testbench's workload run takes exactly 49,260 cycles at seed 1.
+     - The testbench's workload run takes exactly 49,289 cycles at seed 1.
        An egress change that adds a cycle at a port, such as an output
        register after the last select or a longer credit loop, fails it.
      - Serious
@@ -365,7 +365,7 @@ table below.
        kept output selects of runs r33 to r38 changed no cycle, as a
        side-by-side simulation of the two egress versions over 100,000
        cycles showed.
-     - workload run of the testbench (49,260 cycles)
+     - workload run of the testbench (49,289 cycles)
    * - J4
      - The set of reference registers was not defined as the SDC defines
        the mean.

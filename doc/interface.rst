@@ -455,9 +455,9 @@ A chunk header, a point pair and a tile close each take one entry of the
 256-entry point buffer. The top starts with 256 credits for each slice and
 sends a beat only against a credit. A configuration word takes no entry and is
 applied on arrival; the top sends it only while the slice is idle. The slice
-stores a weight word in the cycle after its high half, so a kind-3 word to an
-odd address below 0x28 must not be followed in the next cycle by another
-kind-3 word. The top never does so. A tile close follows the last point of a
+writes a weight half into its weight SRAM in the cycle after it arrives, so a
+kind-3 word to an address below 0x28 must not be followed in the next cycle
+by another kind-3 word. The top never does so. A tile close follows the last point of a
 tile in this slice. The first chunk after a tile close opens the other tile
 bank, and waits until that bank is free.
 

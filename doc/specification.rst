@@ -270,11 +270,11 @@ are back at 256 and every slice reports ``dp_idle`` in the same cycle. Because
 and travels back alike, this means that every chunk dispatched before the
 packet has been merged. The data beats then go to all slices as configuration
 words (kind 3), beat k to address start + k. The point stream stalls behind
-the barrier. A slice applies a word on arrival, and stores a weight word in
-its weight SRAM in the cycle after the high half (section 6.3). The
-dispatcher therefore sends no configuration word in the cycle after a weight
-high half (an odd address below 0x28), so each weight high half adds one
-cycle to the packet's drain and to the stall behind it.
+the barrier. A slice applies a word on arrival and writes each weight half
+into its weight SRAM in the next cycle (section 6.3). The dispatcher
+therefore sends no configuration word in the cycle after a weight half (an
+address below 0x28), so each weight half adds one cycle to the packet's
+drain and to the stall behind it.
 
 5 Readout and eviction
 ======================
@@ -424,10 +424,13 @@ accumulate is exact for ten products.
 
 A weight word arrives as two configuration words, and each word must keep
 its own low half until its high half comes, in the same packet or a later
-one. ``slice_config`` writes the low half of word t into row 32 + t of the
-weight SRAM, so rows 32 to 51 hold the staged low halves. The high half
-reads that row back, and the whole word is written into row t in the next
-cycle, in which the top sends no configuration word. Staging in the SRAM
+one. ``slice_config`` registers each half behind a clock gate and writes it
+into the weight SRAM in the next cycle, in which the top sends no
+configuration word. A low half of word t goes into the upper 128 bits of row
+32 + t, so rows 32 to 51 hold the staged low halves. A high half reads that
+row as it arrives, and the next cycle writes the high half with the staged
+low half into row t. The write data is the half register and the SRAM's own
+read data, so no multiplexer sits on the 256-bit word. Staging in the SRAM
 keeps every low half without a register file of 20 words, which the slice's
 area could not hold. The staged rows are kept by a core reset like the
 words, and BIST overwrites them with the rest of the SRAM.
@@ -986,7 +989,7 @@ Run               Covers
 ================  ==========================================================================
 workload          Sustained dense urban traffic over several frames, tiles from empty to
                   over 2,048 points, some split over all eight slices, ``cv_tready`` high.
-                  At seed 1 it must take exactly the frozen RTL's 49,260 cycles
+                  At seed 1 it must take exactly 49,289 cycles
 merge             Multi-chunk pillars, same-cell rows one, two and three slots apart, the
                   X, X, Y, Z pattern, a same-cell pair across a bank change
 split             One tile over all eight slices and two rounds of the rotation, with a
@@ -1011,6 +1014,16 @@ bist              BIST on an idle block, injected stuck-at-1, stuck-at-0 and stu
 tap               IDCODE, BYPASS, the IR capture value, and a release of ``tap_trst_n`` with
                   TMS high followed by TMS 0, 1, 0, 0 that must reach Shift-DR on the fifth
                   edge, with TDO sampled on the rising edge
+weights           Low halves of two words, then their high halves, each in a packet of its
+                  own, and rounds of packets from random addresses below 0x28 with 1 to 16
+                  beats, high halves alone among them, each followed by a checked frame
+tap_edges         MBIST_CTRL and STAT_CTRL written with TCK stopped low after the falling
+                  edge in Update-DR, and Test-Logic-Reset entered from Shift-DR with TCK
+                  stopped after its falling edge, each with a field error sent meanwhile
+reset_results     ``rst_n`` alone at 12 times over the two TCK periods before the capture of
+                  MBIST_STATUS after a run with three planted faults, and of STATUS after a
+                  snapshot of unequal counters. A capture is whole from before the reset or
+                  from after it, and the next capture is valid again
 ================  ==========================================================================
 
 The runs print the figures below, each as a line ``FIGURE name value``.

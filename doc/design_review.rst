@@ -30,8 +30,12 @@ and the change alone, found K1 to K5. Of that change the kept selects are
 in the design from run r43. A review of egress port registers selected by
 ``cv_tready`` at their inputs (runs r39 and r40), with a side-by-side
 simulation of the two egress versions and a proof of their equivalence,
-found L1. That change is not in the design. A later change to the
-architecture is reviewed in the same way.
+found L1. That change is not in the design. Tests of the RTL against the
+Jacana-PFN Interface Specification found N1 to N3, and a review of their
+fixes (weight halves staged in the weight SRAM, the TAP's updates on the
+falling edge of TCK, results kept through a core reset), made from the
+requirements, the plan and the change alone, found N4 and N5. A later
+change to the architecture is reviewed in the same way.
 
 A fault is serious when it gives a wrong canvas, breaks a port protocol, hangs
 the block or misses a target, and minor when it only misplaces a budget or a
@@ -446,4 +450,56 @@ table below.
        stage fails unless it finds every led register.
      - side-by-side simulation, 3.4 million cycles and three broken
        copies; two-state proof at a FIFO depth of 19; runs r39 and r40
-
+   * - N1
+     - Low halves of words t1 and t2, then the high halves of t1 and t2,
+       each in a packet of its own. One staging register served every
+       word, so word t1 was stored with the low half of t2 and the canvas
+       was wrong with no error.
+     - Serious
+     - Each half is written into the weight SRAM in the cycle after it
+       arrives, a low half into row 32 + t and a high half with the staged
+       low half into row t, and the dispatcher leaves that cycle free
+       (section 6.3). A register file of 20 words would have widened the
+       slice past its die-area goal.
+     - ``weights`` run
+   * - N2
+     - MBIST_CTRL written and TCK stopped low after the falling edge in
+       Update-DR: no run started until the next rising edge. A field error
+       sent while TCK stood after the fifth falling edge of a
+       Test-Logic-Reset entry was counted in the snapshot of the cleared
+       request.
+     - Serious
+     - The instruction and both request bits change on the falling edge
+       of TCK in Update-IR, Update-DR and Test-Logic-Reset, as IEEE 1149.1
+       asks.
+     - ``tap_edges`` run
+   * - N3
+     - ``rst_n`` alone in the two TCK periods before MBIST_STATUS or
+       STATUS is captured. The reset cleared the fail bits and the
+       snapshot while the TAP still saw done and the acknowledge of
+       before, so failing SRAMs read as a pass and cleared counters as
+       valid.
+     - Serious
+     - The fail bits and the snapshot have no reset. The reset sets the
+       acknowledge unequal to the request, and a copy waits until the
+       acknowledge as the TAP sees it has returned through a synchroniser
+       (section 8.5).
+     - ``reset_results`` run
+   * - N4
+     - The testbench releases ``tap_trst_n`` as little as 0.5 ns before the
+       rising edge of TCK that it expects to be decoded, while the
+       Interface Specification promises decoding only for an edge at least
+       10 ns after the release.
+     - Minor
+     - Not changed. The testbench runs without cell delays, where the
+       earlier edge is decoded too, and the specification's bound is the
+       one the constraints hold in the layout.
+     - ``tap`` and ``reset`` runs
+   * - N5
+     - A packet that ends on a weight half adds no cycle, since its free
+       cycle falls where the next header is taken, while the text said
+       that every weight half adds one.
+     - Minor
+     - The text counts only weight halves that another data beat follows
+       (section 4.5).
+     - text

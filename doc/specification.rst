@@ -273,8 +273,8 @@ words (kind 3), beat k to address start + k. The point stream stalls behind
 the barrier. A slice applies a word on arrival and writes each weight half
 into its weight SRAM in the next cycle (section 6.3). The dispatcher
 therefore sends no configuration word in the cycle after a weight half (an
-address below 0x28), so each weight half adds one cycle to the packet's
-drain and to the stall behind it.
+address below 0x28). Each weight half that another data beat of the packet
+follows adds one cycle to the packet's drain and to the stall behind it.
 
 5 Readout and eviction
 ======================

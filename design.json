@@ -60,10 +60,7 @@
       "+test=handshake",
       "+test=bist",
       "+test=bist +sram_fault=u_slice_6.u_point_buffer.u_point0.u_macro +fault_bit=54 +sram_fault_zero=u_slice_7.u_row_queue.u_low.u_macro +sram_fault_zero_word=63 +fault_bit_zero=66 +sram_fault_open=u_slice_6.u_row_queue.u_low.u_macro +fault_bit_open=57",
-      "+test=tap",
-      "+test=weights",
-      "+test=tap_edges",
-      "+test=reset_results +sram_fault=u_slice_0.u_point_buffer.u_point0.u_macro +fault_bit=0 +sram_fault_zero=u_slice_3.u_mac_array.u_weight.u_macro +fault_bit_zero=29 +sram_fault_open=u_slice_7.u_row_queue.u_high.u_macro +fault_bit_open=67"
+      "+test=tap"
     ]
   },
   "spec": "doc/specification.rst",

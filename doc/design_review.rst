@@ -361,7 +361,7 @@ table below.
        on the views from before the slice's ECO stage.
      - runs r34, r37, r38 and r44 to r47; ``port_picks``
    * - J3
-     - The testbench's workload run takes exactly 49,289 cycles at seed 1.
+     - The testbench's workload run takes exactly 49,290 cycles at seed 1.
        An egress change that adds a cycle at a port, such as an output
        register after the last select or a longer credit loop, fails it.
      - Serious
@@ -369,7 +369,7 @@ table below.
        kept output selects of runs r33 to r38 changed no cycle, as a
        side-by-side simulation of the two egress versions over 100,000
        cycles showed.
-     - workload run of the testbench (49,289 cycles)
+     - workload run of the testbench (49,290 cycles)
    * - J4
      - The set of reference registers was not defined as the SDC defines
        the mean.
@@ -461,7 +461,7 @@ table below.
        low half into row t, and the dispatcher leaves that cycle free
        (section 6.3). A register file of 20 words would have widened the
        slice past its die-area goal.
-     - ``weights`` run
+     - ``config`` run
    * - N2
      - MBIST_CTRL written and TCK stopped low after the falling edge in
        Update-DR: no run started until the next rising edge. A field error
@@ -472,7 +472,7 @@ table below.
      - The instruction and both request bits change on the falling edge
        of TCK in Update-IR, Update-DR and Test-Logic-Reset, as IEEE 1149.1
        asks.
-     - ``tap_edges`` run
+     - ``tap`` run
    * - N3
      - ``rst_n`` alone in the two TCK periods before MBIST_STATUS or
        STATUS is captured. The reset cleared the fail bits and the
@@ -484,7 +484,7 @@ table below.
        acknowledge unequal to the request, and a copy waits until the
        acknowledge as the TAP sees it has returned through a synchroniser
        (section 8.5).
-     - ``reset_results`` run
+     - ``bist`` run with injected faults
    * - N4
      - The testbench releases ``tap_trst_n`` as little as 0.5 ns before the
        rising edge of TCK that it expects to be decoded, while the

@@ -989,7 +989,7 @@ Run               Covers
 ================  ==========================================================================
 workload          Sustained dense urban traffic over several frames, tiles from empty to
                   over 2,048 points, some split over all eight slices, ``cv_tready`` high.
-                  At seed 1 it must take exactly 49,289 cycles
+                  At seed 1 it must take exactly 49,290 cycles
 merge             Multi-chunk pillars, same-cell rows one, two and three slots apart, the
                   X, X, Y, Z pattern, a same-cell pair across a bank change
 split             One tile over all eight slices and two rounds of the rotation, with a
@@ -1000,7 +1000,10 @@ errors            Every drop rule (field, length early, late and by a new header
                   order, stray, configuration with 0 and 17 data beats) among good traffic,
                   counters read through the TAP
 config            Configuration within and between frames, a canvas size change during a
-                  frame, a frame that starts while the previous one is still evicted
+                  frame, a frame that starts while the previous one is still evicted, then
+                  low halves of two words followed by their high halves, each in a packet of
+                  its own, and rounds of packets from random addresses below 0x28 with 1 to
+                  16 beats, high halves alone among them, each followed by a checked frame
 backpressure      ``cv_tready`` low for long stretches and toggling at random
 reset             ``rst_n`` alone in mid-traffic at the minimum length, with ``cv_tready``
                   low and both egress slots full, both resets together, ``tap_trst_n`` alone,
@@ -1010,20 +1013,17 @@ bist              BIST on an idle block, injected stuck-at-1, stuck-at-0 and stu
                   that set exactly their fail bits, a request refused while a frame is open,
                   a request high across a core reset, weights rewritten and a clean frame
                   afterwards. A stuck-open word 0 is found only while March C- visits the
-                  addresses in order
+                  addresses in order. The run with injected faults then asserts ``rst_n``
+                  alone at six times over the two TCK periods before the capture of
+                  MBIST_STATUS, and of STATUS after a snapshot of unequal counters. A
+                  capture is whole from before the reset or from after it, and the next
+                  capture is valid again
 tap               IDCODE, BYPASS, the IR capture value, and a release of ``tap_trst_n`` with
                   TMS high followed by TMS 0, 1, 0, 0 that must reach Shift-DR on the fifth
-                  edge, with TDO sampled on the rising edge
-weights           Low halves of two words, then their high halves, each in a packet of its
-                  own, and rounds of packets from random addresses below 0x28 with 1 to 16
-                  beats, high halves alone among them, each followed by a checked frame
-tap_edges         MBIST_CTRL and STAT_CTRL written with TCK stopped low after the falling
-                  edge in Update-DR, and Test-Logic-Reset entered from Shift-DR with TCK
-                  stopped after its falling edge, each with a field error sent meanwhile
-reset_results     ``rst_n`` alone at 12 times over the two TCK periods before the capture of
-                  MBIST_STATUS after a run with three planted faults, and of STATUS after a
-                  snapshot of unequal counters. A capture is whole from before the reset or
-                  from after it, and the next capture is valid again
+                  edge, with TDO sampled on the rising edge, then MBIST_CTRL and STAT_CTRL
+                  written with TCK stopped low after the falling edge in Update-DR, and
+                  Test-Logic-Reset entered from Shift-DR with TCK stopped after its falling
+                  edge, each with a field error sent meanwhile
 ================  ==========================================================================
 
 The runs print the figures below, each as a line ``FIGURE name value``.

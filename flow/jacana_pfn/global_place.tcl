@@ -10,11 +10,13 @@ read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # cv_tready and the canvas flags have 250 ps between the pins and their
-# registers, but the flags' registers and the east reset synchroniser are
-# also drawn towards the egress control and rst_n, which left them up to
-# 150 um west of the pins. For the global placement they are held in a small
-# box at the pins. The placer keeps every other cell out of such a box, so
-# it is kept small and is taken away once the cells stand in it.
+# registers, but the flags' registers, the 18 registers that capture
+# cv_tready and the east reset synchroniser are also drawn towards the
+# egress control and rst_n, which left them up to 150 um west of the pins.
+# For the global placement they are held in a small box at the pins, so
+# that one buffer drives every capture register of cv_tready. The placer
+# keeps every other cell out of such a box, so it is kept small and is
+# taken away once the cells stand in it.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set east  [[$block getCoreArea] xMax]
@@ -24,7 +26,7 @@ set box_height 40.0
 
 set port_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_egress\\?/(ready_q|ready_port_q|valid_q|first_q|last_q|full_q|out_sel_q)(\\?\[|\$)} [$inst getName]] ||
+  if {[regexp {^u_egress\\?/(ready_q|ready_lane_q|ready_port_q|valid_q|first_q|last_q|full_q|out_sel_q)(\\?\[|\$)} [$inst getName]] ||
       [regexp {^u_reset_sync_east\\?/} [$inst getName]]} {
     lappend port_cells $inst
   }
@@ -37,8 +39,8 @@ foreach port {cv_tvalid cv_tuser cv_tlast} {
   }
 }
 set port_cells [lsort -unique $port_cells]
-if {[llength $port_cells] != 20} {
-  error "[llength $port_cells] canvas port cells found, not 20"
+if {[llength $port_cells] != 36} {
+  error "[llength $port_cells] canvas port cells found, not 36"
 }
 
 set region [odb::dbRegion_create $block canvas_ports]

@@ -9,7 +9,7 @@ Integration Notes
 1 Design
 ========
 
-``jacana_pfn`` is a hard macro of 896.256 x 373.140 um that encodes lidar
+``jacana_pfn`` is a hard macro of 896.256 x 372.870 um that encodes lidar
 pillars into a bird's-eye-view canvas. It takes points from the voxelizer on
 a 128-bit AXI4-Stream on its west edge and sends canvas cells to the NPU on a
 512-bit AXI4-Stream on its east edge. A TAP on its own clock runs memory BIST
@@ -123,13 +123,13 @@ slices.
 ==============  ======================  ============  ===========  ===========
 Level           Outline                 Die area      Core area    Run
 ==============  ======================  ============  ===========  ===========
-``jacana_pfn``  896.256 x 373.140 um    334,429 um2   44,767 um2   t12
+``jacana_pfn``  896.256 x 372.870 um    334,187 um2   44,525 um2   r61
 ``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s07
 ==============  ======================  ============  ===========  ===========
 
-Slices 0, 2, 4 and 6 are placed R0 at y = 214.38 um, and slices 1, 3, 5 and
+Slices 0, 2, 4 and 6 are placed R0 at y = 214.11 um, and slices 1, 3, 5 and
 7 mirrored about the x axis (MX) at y = 2.97 um, both rows from x = 2.88 um
-at a pitch of 224.064 um (flow run r13). Every slice faces the spine with its
+at a pitch of 224.064 um (flow run r61). Every slice faces the spine with its
 pin edge. The top routes signals on M2 to M7 and the slice on M2 to M6
 (runs t12 and s07). M8 and M9 carry the supply mesh over the whole outline,
 so the SoC routes nothing across the block.

@@ -802,14 +802,14 @@ Wider gaps hold cells. The slice routes up to M6.
 The top is about 800 um wide and 380 um tall in the plan. Four slice columns
 with a few microns between them set the width. Two rows of 155 um around a
 spine of about 50 um, with a few microns at the north and south edges, set the
-height. With the built slice the top is 896.256 x 373.140 um. The plan
+height. With the built slice the top is 896.256 x 372.870 um. The plan
 sized the spine by wiring, since the top's cells took about 5,100 um2 there
 while about 700 wires (the readout word, the dispatch bus and the requests)
 run its length and the eight slices' pins face it. M4 and M6 give about
 2,200 horizontal tracks across 60 um. As built the cells take about
 12,600 um2, and half of them sit in the east column's stretch of the
-spine, so the cells set its height: at 61% density there they give 208
-rows, which holds the die to the area goal of 334,430 um2. The top routes
+spine, so the cells set its height: at 61% density there they give 207
+rows (flow run r61), and the area goal of 334,430 um2 allows 208. The top routes
 up to M7.
 
 The top's ports sit on the edges given in the table below.
@@ -1113,5 +1113,5 @@ in the table below.
 Level           Outline                   Area          Utilization
 ==============  ========================  ============  =========================
 ``pfn_slice``   218.16 x 155.52 um        33,928 um2    62.0% (cells and SRAMs)
-``jacana_pfn``  896.256 x 373.140 um      334,430 um2   86% (slices and routed cells)
+``jacana_pfn``  896.256 x 372.870 um      334,187 um2   86% (slices and routed cells)
 ==============  ========================  ============  =========================

@@ -85,6 +85,17 @@ r51   90f6d0c+      jacana_pfn  routed      +13.9      0            +4.3    5   
 r52   90f6d0c+      jacana_pfn  routed      +0.4       0            +10.2   2         0      --
 r53   a24e132       jacana_pfn  routed      +11.1      0            +7.2    2         0      --
 r54   a24e132+      jacana_pfn  routed      +6.2       0            +8.5    2         0      --
+r55   49c30e8       pfn_slice   routed      +26.7      0            +8.7    --        0      --
+r55   49c30e8       jacana_pfn  routed      +8.2       0            +10.2   --        0      --
+r56   103ce35       pfn_slice   routed      +18.8      0            +9.2    23        0      --
+r56   103ce35       jacana_pfn  routed      -6.6       -0.052       +8.3    --        0      --
+r57   103ce35+      jacana_pfn  routed      +8.6       0            +9.9    --        0      --
+r58   dabb0cb+      jacana_pfn  routed      -1.8       --           +7.2    --        0      --
+r59   103ce35+      pfn_slice   routed      +26.9      0            +7.1    --        0      --
+r59   103ce35+      jacana_pfn  routed      -9.1       --           +9.1    --        0      --
+r60   103ce35+      pfn_slice   routed      +26.2      0            +7.7    --        0      --
+r61   198a47a       jacana_pfn  routed      +5.9       0            +8.7    1         0      --
+r62   198a47a+      jacana_pfn  routed      +2.8       0            +10.0   --        0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -159,6 +170,16 @@ views. r48 to r52 try other leads and more hold at ``cv_tready``, and r53
 finish stage. r54 leads cv_tready's capture registers further. The router
 markers of r39 to r47 were not kept. Record r39_canvas_port_cells.rst
 gives the sixteen runs.
+
+Runs r55 to r62 lay both levels out anew after the weight staging, TAP
+edge and core-reset changes of the RTL. r55 and r56 are the two versions
+of the slice's weight write (commits 49c30e8 and 103ce35), and r61
+(commit 198a47a) holds the registers that capture ``cv_tready`` in the
+canvas port box. r57 to r60 and r62 were made in scratch copies to find
+the cause of r56's setup at ``cv_tready`` (a + names the commit with
+changes that were not committed, such as the slice views of another run).
+Their overflow was not kept. Record r55_weight_staging.rst gives the
+runs.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -366,6 +387,9 @@ and 99.5% and 99.3% at the top.
 * r39_canvas_port_cells.rst: the canvas port logic at the pins, the kept
   canvas words, the egress leads and the hold at ``cv_tready`` of runs r39
   to r54, and the review of port registers selected by ``cv_tready``.
+* r55_weight_staging.rst: the weight staging in the weight SRAM, the TAP's
+  falling-edge updates, the results kept through a core reset, the
+  workload's new cycle count, and the layouts of runs r55 to r62.
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

@@ -96,6 +96,62 @@ puts [format "cv_tready: hold %.1f ps, setup %.1f ps at its capture registers" \
   [ready_slack $ready_pins min] [ready_slack $ready_pins max]]
 
 # ---------------------------------------------------------------------------
+# Clock of the east reset synchroniser
+# ---------------------------------------------------------------------------
+
+# The synchroniser's clock leads the tree by 25 ps, and the built tree can
+# set it further ahead than the 35.7 ps that a port register may lie from
+# the mean. Its own leaf buffer therefore steps to a slower threshold
+# voltage while the register lies more than 30 ps ahead of the registers'
+# mean and cv_tvalid keeps 5 ps of setup.
+set reset_lead_aim 30.0
+
+set reset_clock [get_pins u_reset_sync_east/stage2*/CLK]
+if {[llength $reset_clock] != 1} {
+  error "[llength $reset_clock] clock pins of the east reset synchroniser found, not 1"
+}
+
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {![string match fakeram* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set leaf_net  [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $reset_clock]]] findITerm CLK]
+set leaf_net  [$leaf_net getNet]
+set leaf_buffer {}
+foreach iterm [$leaf_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_buffer [$iterm getInst]
+  }
+}
+if {[llength [$leaf_net getITerms]] != 2 || $leaf_buffer eq ""} {
+  puts "reset clock: the leaf buffer drives other registers too and is left as it is"
+} else {
+  set tvalid [get_ports cv_tvalid]
+  foreach step {1 2} {
+    set lead [expr {$mean_arrival - [get_property $reset_clock arrival_max_rise]}]
+    if {$lead <= $reset_lead_aim} {
+      break
+    }
+    if {![regexp {^(.*)_(SL|L|R)$} [[$leaf_buffer getMaster] getName] -> cell flavour] || $flavour eq "R"} {
+      break
+    }
+    set old_master [[$leaf_buffer getMaster] getName]
+    replace_cell [$leaf_buffer getName] ${cell}_[dict get {SL L L R} $flavour]
+    if {[get_property $tvalid slack_max] < $ready_setup_aim} {
+      replace_cell [$leaf_buffer getName] $old_master
+      break
+    }
+    puts "reset clock: [$leaf_buffer getName] $old_master -> [[$leaf_buffer getMaster] getName]"
+  }
+}
+puts [format "reset clock: the east reset synchroniser leads the mean by %.1f ps" \
+  [expr {$mean_arrival - [get_property $reset_clock arrival_max_rise]}]]
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 

@@ -230,6 +230,8 @@ t11   d1e69a1     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS, relea
 s07   235459d     pfn_slice   +15.7        +8.1        none: SIGNOFF PASS (clean checkout)
 t12   235459d     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean checkout)
 t13   235459d     jacana_pfn  --           --          drc alone, seed 2: passed
+s08   e6a3368     pfn_slice   +18.3        +8.7        none: SIGNOFF PASS (clean checkout)
+t14   e6a3368     jacana_pfn  +4.0         +8.6        none: SIGNOFF PASS (clean checkout)
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a
@@ -276,6 +278,8 @@ m07  8c0f0b7        pfn_slice   87% (26 of 30)  90%      none, survivors listed 
 m08  8c0f0b7        jacana_pfn  90% (27 of 30)  90%      none, survivors listed below
 m09  after 8c0f0b7  pfn_slice   87% (26 of 30)  95%      workload cycle count, stuck-open word
 m10  after 8c0f0b7  jacana_pfn  93% (28 of 30)  90%      as m09
+m11  e6a3368        pfn_slice   87% (26 of 30)  95%      weight staging, TAP edges, new draw
+m12  e6a3368        jacana_pfn  93% (28 of 30)  90%      as m11
 ===  =============  ==========  ==============  =======  =====================================
 
 Runs m07 and m08 draw on the current RTL with the bench as committed, and
@@ -286,6 +290,11 @@ a stuck-open word to the SRAM models (a read of it leaves the output as it
 was) and moves its stuck-at-0 in slice 7's row queue from word 0 to word 63.
 The models take the word of each fault from a plusarg and keep word 0
 without one.
+
+The draws of runs m11 and m12 (the whole runs s08 and t14) leave the same
+survivors as m07 and m08, numbered anew: slice 7, 9, 15, 29 (27 before)
+and 110, top 20, 23 (22 before), 95 and 99. Mutants 94 and 21 of the older
+draws were not drawn again.
 
 The table below gives every survivor of the draws in runs m07 and m08 and
 what answers it. The places are those of the draw, numbered as in the

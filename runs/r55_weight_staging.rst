@@ -115,10 +115,48 @@ Die                                 33,928 um2      334,187 um2
 Synthesized cells                   45,585          55,523
 ==================================  ==============  ==============
 
-5 Not done
+5 Whole sign-off (s08, t14)
+===========================
+
+A fresh clone of commit e6a3368, with an empty build folder and an empty
+HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`` and
+wrote runs/signoff.csv. Its layouts are byte-equal to those of flow run r61
+in the working build (final DEF MD5 fc9e6b10 for the top, 6bab8e33 for the
+slice). Both levels passed::
+
+   SIGNOFF PASS pfn_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jacana_pfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Two of the project's own checks failed, so ``make signoff`` ended with an
+error. Both are listed in signoff/pending::
+
+   FAIL port picks: canvas setup -4.8 ps against one of the picks
+   FAIL flat_wns_ps: -13.6 ps (at SS)
+
+A run of sign-off's clocks check before the finish stage's reset clock step
+read the east reset synchroniser 36.7 ps ahead of the mean, over the limit
+of 35.7 ps. With the step, t14 reads 32.4 ps. The table gives the main
+figures against runs s07 and t12.
+
+================================  ==============  ==============
+Figure                            s07, t12        s08, t14
+================================  ==============  ==============
+Slice setup, hold                 +15.7, +8.1 ps  +18.3, +8.7 ps
+Top setup, hold                   +8.2, +9.7 ps   +4.0, +8.6 ps
+Top port registers' skew          31.3 ps         32.4 ps
+Static drop, slice and top        0.461%, 1.41%   0.461%, 1.44%
+Power, slice and block            105.9, 884.8    104.8, 875.7
+                                  mW              mW
+Workload                          49,260 cycles   49,290 cycles
+Canvas ports, every reference     -9.0 ps (r32)   -4.8 ps (r61)
+Flat setup, hold                  +6.8, +8.1 ps   -13.6, +6.0 ps
+================================  ==============  ==============
+
+6 Not done
 ==========
 
 The canvas aims of +5 ps setup and +8 ps hold against every register near
-the mean were not reached at ``cv_tready``. The flow reads +5.9 ps and
-+8.7 ps there, and sign-off's extraction reads hold about 4 ps lower
-(record r39_canvas_port_cells.rst).
+the mean were not reached. The outputs read -4.8 ps setup and
+``cv_tready`` +7.2 ps hold on sign-off's extraction, and flat setup misses
+on the same outputs. No change to the canvas outputs was tried after r61,
+and no release run was made.

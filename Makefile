@@ -28,7 +28,7 @@ TOP        := build/jacana_pfn
 # The slice's views before its ECO, which the top's layout is built against
 SLICE_LAYOUT_VIEWS := $(SLICE)/layout/pfn_slice.lef $(SLICE)/layout/pfn_slice_ss.lib $(SLICE)/layout/pfn_slice_ff.lib
 
-LATE_FLOW  := flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/report_paths.tcl \
+LATE_FLOW  := flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/report_paths.tcl flow/common/port_references.tcl \
               tools/hooks/clock_tree.tcl tools/hooks/routed_repair.tcl tools/hooks/write_gds.tcl
 SLICE_FLOW := flow/pfn_slice/settings.tcl flow/common/platform.tcl flow/common/libraries.tcl constraints/pfn_slice/flow.sdc $(SDC_SLICE)
 TOP_FLOW   := flow/jacana_pfn/settings.tcl flow/common/platform.tcl flow/common/libraries.tcl constraints/jacana_pfn/flow.sdc $(SDC_TOP) \

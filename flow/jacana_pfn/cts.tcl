@@ -7,6 +7,7 @@ read_db $build_dir/5_place.odb
 source flow/common/corners.tcl
 source flow/common/report_paths.tcl
 source flow/common/clock_tree.tcl
+source flow/common/port_references.tcl
 
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -84,6 +85,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 relax_top_scan_paths
+reference_top_ports
 
 estimate_parasitics -placement
 report_tree_arrivals $build_dir/reports/cts_clock.txt

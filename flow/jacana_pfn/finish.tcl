@@ -7,6 +7,7 @@ read_db $build_dir/7_2_route.odb
 source flow/common/corners.tcl
 source flow/common/report_paths.tcl
 source flow/common/clock_tree.tcl
+source flow/common/port_references.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -19,6 +20,7 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 read_sdc $::env(FLOW_SDC)
 relax_top_scan_paths
+reference_top_ports
 
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
@@ -32,6 +34,7 @@ source tools/hooks/routed_repair.tcl
 extract_parasitics -ext_model_file $rules
 read_sdc $::env(FLOW_SDC)
 relax_top_scan_paths
+reference_top_ports
 source tools/hooks/routed_repair.tcl
 
 # ---------------------------------------------------------------------------
@@ -173,6 +176,7 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 read_sdc $::env(FLOW_SDC)
 relax_top_scan_paths
+reference_top_ports
 read_spef $build_dir/final.spef
 
 report_paths $build_dir/reports/final_paths.txt 30

@@ -7,6 +7,7 @@ read_db $build_dir/6_cts.odb
 source flow/common/corners.tcl
 source flow/common/report_paths.tcl
 source flow/common/clock_tree.tcl
+source flow/common/port_references.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -31,6 +32,7 @@ global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verb
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 relax_top_scan_paths
+reference_top_ports
 estimate_parasitics -global_routing
 report_paths $build_dir/reports/grt_paths.txt 30
 

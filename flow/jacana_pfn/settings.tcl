@@ -71,6 +71,12 @@ proc relax_top_scan_paths {} {
   set_multicycle_path 2 -hold  -from $inputs
 }
 
+# Output budgets against the least favourable register near the mean, once
+# the tree is built (flow/common/port_references.tcl)
+proc reference_top_ports {} {
+  set_port_references {canvas {cv_*} point {pt_*} tap {tap_*} scan {scan_*}} SS FF
+}
+
 # Slice timing views of each corner, for the stages from the clock tree on
 # and for the top's own views, and the slice's final layout for the GDS
 set block_lib_pattern       build/pfn_slice/layout/pfn_slice_%s.lib

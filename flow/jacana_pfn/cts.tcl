@@ -51,11 +51,13 @@ set_clock_latency [expr {-$reset_clock_lead}] $reset_clock_pins
 # Slice clock pins
 # ---------------------------------------------------------------------------
 
-# The tree builder balances each slice by the insertion delay of its view,
-# which left the slices' registers about 8 ps before the top's on average.
-# Flat timing counts the port budgets from the mean over both, so the
-# slices' clock pins are built that much later.
-set slice_clock_delay 8
+# The tree builder balances each slice by the insertion delay of its view.
+# Flat timing counts the port budgets from the mean over the slices' and the
+# top's registers, so the slices' clock pins are built later by a value
+# that the builder meets in coarse steps: 8 ps left the slices' registers
+# 9 ps before the top's at SS, and 11 ps sets them 9 ps after, which keeps
+# flat setup at cv_tready and flat hold at the canvas outputs both positive.
+set slice_clock_delay 11
 
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == pfn_slice" *] -filter "name == clk"]
 if {[llength $slice_clock_pins] != $slice_count} {

@@ -596,10 +596,12 @@ registers that drive the canvas stream's outputs or capture ``cv_tready``
 lead the tree by 18 ps, which gives the outputs' 35% budget time inside and
 leaves ``cv_tready`` enough for its hold without many buffers. The east
 reset synchroniser, whose only load is the ``cv_tvalid`` gate, leads by
-25 ps. The slices' clock pins come 8 ps later than their views' insertion delay asks,
-so that the slices' registers meet the top's on average, as flat timing
-measures it: the port budgets count from the mean clock arrival, and in
-flat timing that mean is taken over the slices' registers too.
+25 ps. The slices' clock pins come 11 ps later than their views' insertion
+delay asks, so that the slices' registers lie near the top's on average, as
+flat timing measures it: the port budgets count from the mean clock
+arrival, and in flat timing that mean is taken over the slices' registers
+too. The tree builder meets this delay in coarse steps, and in flow run r65
+the slices' registers reach the clock 9.2 ps after the top's at SS.
 
 Inside the slice the tree is built for the registers alone, with SLVT
 buffers and at most 20 ps of skew. The SRAM clock pins are left off the
@@ -959,7 +961,13 @@ about 220 ps instead of 200, and ``cv_tready`` about 180 ps to them. With a
 hold budget of 0 a led output must take about 45 ps from the clock edge at
 SS and 30 ps at FF, which the repair adds where the select is faster. The derate on the 400 ps of clock
 that is not common costs about 20 ps, which the top-to-slice and port figures
-already take off. With the typical-only view of section 7 the SRAM read counts
+already take off. Any register within 1 ps of the mean can be the
+reference, and an output is credited only with the clock path that it
+shares with its reference, which can be the root buffer alone (about 90 ps
+at SS). The top's layout stages therefore repair each interface's outputs
+against the near-mean registers whose clock paths join those of its
+launching registers earliest, setup against the earliest of them at SS and
+hold against the latest at FF. With the typical-only view of section 7 the SRAM read counts
 as about 240 ps.
 
 ``tap_tdo`` changes on the falling edge of TCK, as IEEE 1149.1 requires, and

@@ -96,6 +96,10 @@ r59   103ce35+      jacana_pfn  routed      -9.1       --           +9.1    --  
 r60   103ce35+      pfn_slice   routed      +26.2      0            +7.7    --        0      --
 r61   198a47a       jacana_pfn  routed      +5.9       0            +8.7    1         0      --
 r62   198a47a+      jacana_pfn  routed      +2.8       0            +10.0   --        0      --
+r63   5902478       jacana_pfn  routed      +0.8       0            +8.3    1         0      --
+r64   5902478+      jacana_pfn  routed      +10.0      0            +10.1   3         0      --
+r65   eea5f62       jacana_pfn  routed      +6.7       0            +9.1    4         0      --
+r66   5902478+      jacana_pfn  routed      +11.6      0            +10.0   2         0      --
 ====  ============  ==========  ==========  =========  ===========  ======  ========  =====  =============
 
 In r10 the slice is r09's, rebuilt from the same inputs with byte-equal
@@ -180,6 +184,14 @@ the cause of r56's setup at ``cv_tready`` (a + names the commit with
 changes that were not committed, such as the slice views of another run).
 Their overflow was not kept. Record r55_weight_staging.rst gives the
 runs.
+
+Runs r63 to r66 repair the top's outputs against the least favourable
+register near the mean (commit 5902478) and build the slices' clock pins
+8, 18, 11 and 13 ps late, on r61's placement and slice. From r63 on the
+top's routed setup and hold are those of the flow's own reports, which
+count the outputs from those registers. r63, r64 and r66 were made in
+scratch copies, and r65 is the design. Record r63_port_references.rst
+gives the runs.
 
 From r07 on, the routed figures are the router's own extraction after the
 repair on extracted wires, with propagated clocks, setup at SS and hold at
@@ -399,6 +411,9 @@ and 99.5% and 99.3% at the top.
 * r55_weight_staging.rst: the weight staging in the weight SRAM, the TAP's
   falling-edge updates, the results kept through a core reset, the
   workload's new cycle count, and the layouts of runs r55 to r62.
+* r63_port_references.rst: the top's outputs repaired against the least
+  favourable register near the mean, the slices' clock delay that balances
+  flat timing (runs r63 to r66).
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

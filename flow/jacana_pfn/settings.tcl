@@ -87,10 +87,10 @@ set block_gds               build/pfn_slice/final.gds
 # Repair aims
 # ---------------------------------------------------------------------------
 
-# Flat timing counts port budgets from the mean clock arrival of the slices'
-# registers too, which lie about 25 ps before the top's, so the top's own
-# port paths read about 10 ps worse flat than alone. The top aims that much
-# higher on setup, in ps.
+# Flat timing counts port budgets from the mean clock arrival over the
+# slices' registers too, which lie up to about 10 ps from the top's, so the
+# top's own port paths can read that much worse flat than alone. The top
+# aims about that much higher on setup, in ps.
 set setup_margin        15
 set routed_setup_margin 13
 

@@ -217,7 +217,7 @@ $(HANDOFF)/power.txt: scripts/power_figures.py $(HANDOFF_POWER_INPUTS) \
 	  $(foreach level,$(HANDOFF_OTHER_LAYOUT),--allow-other-layout $(level)) --out $@
 
 # Pictures for the documents, from the runs that they quote
-IR_IMAGE_RUNS ?= pfn_slice:s08 jacana_pfn:t14
+IR_IMAGE_RUNS ?= pfn_slice:s09 jacana_pfn:t15
 
 ir-images:
 	$(foreach entry,$(IR_IMAGE_RUNS),$(foreach net,$(HANDOFF_NETS),\

@@ -211,11 +211,11 @@ The top's die is 838.656 x 368.280 um in r03.
 
 The table gives each whole run of the sign-off command on a routed level,
 with the checks that failed. Records s01_slice_signoff.rst and
-t01_top_signoff.rst give the reports' lines and what followed. Runs s07
-and t12 are the recorded runs in signoff.csv, written by ``make signoff``
-from a clean checkout on flow run r32, with the slice's ECO stage (record
-r30_scan_hold_eco.rst); s04 and t08, then s05 and t09, were recorded
-before them. Runs s06 and t11 are release 1.0's, under the release bars,
+t01_top_signoff.rst give the reports' lines and what followed. Runs s09
+and t15 are the recorded runs in signoff.csv, written by ``make signoff``
+from a clean checkout on flow run r65 (record r63_port_references.rst);
+s04 and t08, s05 and t09, s07 and t12 (flow run r32, record
+r30_scan_hold_eco.rst), then s08 and t14 were recorded before them. Runs s06 and t11 are release 1.0's, under the release bars,
 on the layouts of s05 and t09. Runs t06 to t08 judge the same layout,
 flow run r13.
 
@@ -244,6 +244,8 @@ t12   235459d     jacana_pfn  +8.2         +9.7        none: SIGNOFF PASS (clean
 t13   235459d     jacana_pfn  --           --          drc alone, seed 2: passed
 s08   e6a3368     pfn_slice   +18.3        +8.7        none: SIGNOFF PASS (clean checkout)
 t14   e6a3368     jacana_pfn  +4.0         +8.6        none: SIGNOFF PASS (clean checkout)
+s09   30e23eb     pfn_slice   +18.3        +8.7        none: SIGNOFF PASS (clean checkout)
+t15   30e23eb     jacana_pfn  +15.0        +7.8        none: SIGNOFF PASS (clean checkout)
 ====  ==========  ==========  ===========  ==========  ====================================================
 
 Runs t04 and t05 were stopped before they printed their figures, when a
@@ -292,6 +294,8 @@ m09  after 8c0f0b7  pfn_slice   87% (26 of 30)  95%      workload cycle count, s
 m10  after 8c0f0b7  jacana_pfn  93% (28 of 30)  90%      as m09
 m11  e6a3368        pfn_slice   87% (26 of 30)  95%      weight staging, TAP edges, new draw
 m12  e6a3368        jacana_pfn  93% (28 of 30)  90%      as m11
+m13  30e23eb        pfn_slice   87% (26 of 30)  95%      none (the top's layout only)
+m14  30e23eb        jacana_pfn  93% (28 of 30)  90%      as m13
 ===  =============  ==========  ==============  =======  =====================================
 
 Runs m07 and m08 draw on the current RTL with the bench as committed, and
@@ -303,7 +307,9 @@ was) and moves its stuck-at-0 in slice 7's row queue from word 0 to word 63.
 The models take the word of each fault from a plusarg and keep word 0
 without one.
 
-The draws of runs m11 and m12 (the whole runs s08 and t14) leave the same
+The draws of runs m13 and m14 (the whole runs s09 and t15) are those of
+m11 and m12, with the same survivors. The draws of runs m11 and m12 (the
+whole runs s08 and t14) leave the same
 survivors as m07 and m08, numbered anew: slice 7, 9, 15, 29 (27 before)
 and 110, top 20, 23 (22 before), 95 and 99. Mutants 94 and 21 of the older
 draws were not drawn again.
@@ -413,7 +419,7 @@ and 99.5% and 99.3% at the top.
   workload's new cycle count, and the layouts of runs r55 to r62.
 * r63_port_references.rst: the top's outputs repaired against the least
   favourable register near the mean, the slices' clock delay that balances
-  flat timing (runs r63 to r66).
+  flat timing (runs r63 to r66), and the whole sign-off runs s09 and t15.
 * s06_release_1_0.rst: release 1.0, the whole runs s06 and t11 under the
   release bars from a clean checkout, the hand-off, and every README
   figure against their reports.

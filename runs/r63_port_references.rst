@@ -89,9 +89,49 @@ hold buffers (38,340 before) and 42 RVT output buffers (303 before).
 Global routing of r65 ends 4 tracks over the adjusted capacity, none over
 the full capacity, and detailed routing without a marker.
 
-4 Not done
+4 Whole sign-off (s09, t15)
+===========================
+
+A fresh clone of commit 30e23eb, with an empty build folder and an empty
+HOME, ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`` in
+198 minutes and wrote runs/signoff.csv. Its top DEF is byte-equal to r65's
+(MD5 ffe645a0), and its slice to r61's. Both levels passed, and so did
+every own check, so ``make signoff`` ended with exit 0::
+
+   SIGNOFF PASS pfn_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jacana_pfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS flat_wns_ps: 7.3 ps (at SS)
+   PASS flat_whs_ps: 9.1 ps (at FF)
+   INFO port_picks_canvas_setup_ps: 7.2 ps over every pick (aim +5 ps, met)
+   INFO port_picks_canvas_hold_ps: 5.7 ps over every pick (aim +8 ps, missed)
+   PASS port_picks_ps: every interface meets setup and hold against every pick on sign-off's extraction
+
+The table gives the main figures against runs s08 and t14.
+
+================================  ==============  ==============
+Figure                            s08, t14        s09, t15
+================================  ==============  ==============
+Slice setup, hold                 +18.3, +8.7 ps  +18.3, +8.7 ps
+Top setup, hold                   +4.0, +8.6 ps   +15.0, +7.8 ps
+Top port registers' skew          32.4 ps         23.9 ps
+Static drop, top                  1.44%           1.52%
+Power, block                      875.7 mW        877.5 mW
+SLVT share, top                   12.2%           16.5%
+Canvas outputs, every reference   -4.8 ps         +7.2 ps
+``cv_tready`` hold, every         +7.2 ps         +5.7 ps
+reference
+Flat setup, hold                  -13.6, +6.0 ps  +7.3, +9.1 ps
+================================  ==============  ==============
+
+The top's worst hold in sign-off and against every near-mean register is
+at ``cv_tready`` to ready_lane_q[8] at FF. The canvas outputs' setup
+against the worst near-mean register is at slot_data_0[255] to
+cv_tdata[255], and their hold +10.9 ps.
+
+5 Not done
 ==========
 
-``cv_tready``'s hold against every near-mean register stays under the aim
-of +8 ps. The finish stage's step to slower buffers at the port found no
-buffer ahead of the first fork in r65.
+``cv_tready``'s hold stays under the aim of +8 ps: +7.8 ps in sign-off and
++5.7 ps against every near-mean register, on sign-off's extraction. The
+finish stage's step to slower buffers at the port found no buffer ahead of
+the first fork in r65. No release run was made.

@@ -4,19 +4,19 @@ jacana_pfn,bench_cycles_per_kpoint,2552
 jacana_pfn,bench_merge_latency_cycles,3
 jacana_pfn,bench_peak_end_ns,5495
 jacana_pfn,bench_peak_start_ns,3532
-jacana_pfn,cell_area_um2,16599.9
+jacana_pfn,cell_area_um2,16741
 jacana_pfn,core_area_um2,44525.1
 jacana_pfn,die_area_um2,334187
 jacana_pfn,excepted_endpoints,921
 jacana_pfn,exceptions,13
-jacana_pfn,hold_slack_ns,0.008596
+jacana_pfn,hold_slack_ns,0.007824
 jacana_pfn,max_delays_ns,15.714
 jacana_pfn,period_ns,0.714
-jacana_pfn,power_mw,875.745
-jacana_pfn,setup_slack_ns,0.003989
+jacana_pfn,power_mw,877.452
+jacana_pfn,setup_slack_ns,0.014951
 jacana_pfn,synth_cells,55431
 jacana_pfn,timed_endpoints,173539
-jacana_pfn,wire_length_um,1.12182e+06
+jacana_pfn,wire_length_um,1.12298e+06
 pfn_slice,bench_cycles,49290
 pfn_slice,bench_cycles_per_kpoint,2552
 pfn_slice,bench_merge_latency_cycles,3

@@ -19,8 +19,8 @@ supply (VDD and VSS) and is fed from bumps over its whole outline.
 
 The ports, packets and registers are given in the Jacana-PFN Interface
 Specification, and the design in the Jacana-PFN Specification. The figures
-below come from flow run r61 and from the whole sign-off runs s08 (slice)
-and t14 (top), made from a clean checkout at commit e6a3368. Release 1.0
+below come from flow run r65 and from the whole sign-off runs s09 (slice)
+and t15 (top), made from a clean checkout at commit 30e23eb. Release 1.0
 (commit d1e69a1) was signed off under the release bars in runs s06 and t11
 on the layouts of flow runs r14 and r23, and its hand-off files equal those
 of runs s05 and t09; no release has been made of the present design. Pin and
@@ -78,8 +78,8 @@ lists the comparison. ``SHA256SUMS`` lists every file of the collection.
 ---------------------
 
 The corners are given in the table below. One set of RC rules serves every
-corner, so one SPEF serves all three (wire capacitance 72.64 pF in
-the slice and 179.98 pF in the top at every corner, runs s08 and t14).
+corner, so one SPEF serves all three (wire capacitance 72.84 pF in
+the slice and 178.26 pF in the top at every corner, runs s09 and t15).
 
 ======  =======  ===========  ===========================================
 Corner  Supply   Temperature  Used for
@@ -92,21 +92,20 @@ FF      0.77 V   0 C          Setup and hold, every mode
 Clock uncertainty, derates and the budgets behind them are given in the
 Jacana-PFN Specification (section 11). The worst slack that sign-off read in
 the functional mode is given in the table below. The BIST mode reads the
-same, and scan shift reads setup +940.6 ps (slice) and +463.8 ps (top) at SS.
+same, and scan shift reads setup +940.6 ps (slice) and +462.1 ps (top) at SS.
 
 ======  ===================  ==================  ===================  ==================
-Corner  Slice setup (s08)    Slice hold (s08)    Top setup (t14)      Top hold (t14)
+Corner  Slice setup (s09)    Slice hold (s09)    Top setup (t15)      Top hold (t15)
 ======  ===================  ==================  ===================  ==================
-SS      +18.3 ps             +26.1 ps            +4.0 ps              +25.9 ps
-TT      +85.6 ps             +15.1 ps            +69.0 ps             +14.6 ps
-FF      +123.1 ps            +8.7 ps             +103.9 ps            +8.6 ps
+SS      +18.3 ps             +26.1 ps            +15.0 ps             +24.5 ps
+TT      +85.6 ps             +15.1 ps            +76.5 ps             +14.3 ps
+FF      +123.1 ps            +8.7 ps             +110.1 ps            +7.8 ps
 ======  ===================  ==================  ===================  ==================
 
 The top is timed with the slices' Liberty views. Flat timing of both
-netlists, one corner a session, reads setup -13.6 ps at SS and hold +6.0 ps
-at FF (flow run r61). The setup miss lies on the canvas outputs against the
-flat mean, and every crossing between slice and top meets setup with
-+29.8 ps and hold with +65.3 ps.
+netlists, one corner a session, reads setup +7.3 ps at SS, at
+``cv_tready``, and hold +9.1 ps at FF (flow run r65). Every crossing
+between slice and top meets setup with +19.2 ps and hold with +26.0 ps.
 
 3 Outline and pins
 ==================
@@ -121,15 +120,15 @@ slices.
 ==============  ======================  ============  ===========  ===========
 Level           Outline                 Die area      Core area    Run
 ==============  ======================  ============  ===========  ===========
-``jacana_pfn``  896.256 x 372.870 um    334,187 um2   44,525 um2   r61
-``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s08
+``jacana_pfn``  896.256 x 372.870 um    334,187 um2   44,525 um2   r65
+``pfn_slice``   218.16 x 155.52 um      33,928 um2    33,928 um2   s09
 ==============  ======================  ============  ===========  ===========
 
 Slices 0, 2, 4 and 6 are placed R0 at y = 214.11 um, and slices 1, 3, 5 and
 7 mirrored about the x axis (MX) at y = 2.97 um, both rows from x = 2.88 um
-at a pitch of 224.064 um (flow run r61). Every slice faces the spine with its
+at a pitch of 224.064 um (flow run r65). Every slice faces the spine with its
 pin edge. The top routes signals on M2 to M7 and the slice on M2 to M6
-(runs t14 and s08). M8 and M9 carry the supply mesh over the whole outline,
+(runs t15 and s09). M8 and M9 carry the supply mesh over the whole outline,
 so the SoC routes nothing across the block.
 
 3.2 Pins of the top
@@ -212,7 +211,7 @@ of a rail is the level's power at the TT supply of 0.70 V. Each slice's
 current is part of the top's.
 
 ====================================  =====================  =====================
-Figure                                ``pfn_slice`` (s08)    ``jacana_pfn`` (t14)
+Figure                                ``pfn_slice`` (s09)    ``jacana_pfn`` (t15)
 ====================================  =====================  =====================
 Current of each rail                  150 mA                 1.25 A
 Feed points, VDD and VSS              560 and 580 on M6      720 and 720 on M9
@@ -245,29 +244,29 @@ Clock      Port         Frequency                     Source
 
 The insertion delay from each clock port to the register clock pins is given
 in the table below, as mean with the range, midway between early and late
-arrival (flow run r61). The SoC balances the registers that face the
+arrival (flow run r65). The SoC balances the registers that face the
 streams against the mean at the top's port registers.
 
 ==========================================  ======================  ======================  ======================
 Clock pins                                  SS (ps)                 TT (ps)                 FF (ps)
 ==========================================  ======================  ======================  ======================
-Top, ``clk``, 23,986 registers              466.3 (429.9 to 489.8)  363.1 (334.2 to 384.0)  309.3 (281.3 to 329.9)
-Top, ``clk``, 1,222 port registers          462.2                   361.4                   309.3
-Top, ``tck``, 98 registers                  173.2 (171.5 to 174.5)  131.9 (131.2 to 133.0)  111.1 (109.8 to 111.8)
+Top, ``clk``, 23,986 registers              467.0 (442.4 to 478.3)  360.9 (343.2 to 372.3)  305.6 (288.2 to 318.5)
+Top, ``clk``, 1,222 port registers          466.2                   361.8                   307.4
+Top, ``tck``, 98 registers                  174.4 (173.7 to 175.2)  132.9 (131.9 to 133.6)  112.0 (110.4 to 113.0)
 Slice, ``clk``, 12,255 registers            212.0 (202.8 to 219.5)  165.6 (158.4 to 172.4)  141.0 (133.4 to 147.7)
 Slice, ``clk``, 678 port registers          207.5                   162.0                   137.8
 Slice, ``clk``, 9 SRAMs                     176.8                   138.7                   118.7
 ==========================================  ======================  ======================  ======================
 
-The top's port registers lie at most 26.8 ps (SS), 23.0 ps (TT) and 21.8 ps
+The top's port registers lie at most 24.4 ps (SS), 17.8 ps (TT) and 14.3 ps
 (FF) from their mean in the functional mode, against a limit of 35.7 ps
-(flow run r61). Sign-off's clocks check on the same layout read 32.4 ps at
-SS, with the mean at 468.0 ps (run t14).
+(flow run r65). Sign-off's clocks check on the same layout read 23.9 ps at
+SS, with the mean at 472.8 ps (run t15).
 
 Three offsets are built into the top's tree on purpose (Jacana-PFN
 Specification, section 8.1): the 56 egress registers of the canvas stream
 lead the tree by 18 ps, the east reset synchroniser by 25 ps, and the
-slices' clock pins come 8 ps later than their views' insertion delay
+slices' clock pins come 11 ps later than their views' insertion delay
 asks. An SoC register that talks to the canvas
 stream sees the egress registers through the port budgets, which count from
 the mean.
@@ -428,8 +427,8 @@ has been merged, so configuration is best sent between frames.
 -------------
 
 Power and static IR are taken at the TT corner in the functional mode, over
-the peak window of the sustained workload given in the table below (runs s08
-and t14).
+the peak window of the sustained workload given in the table below (runs s09
+and t15).
 
 ==================  ===================================================================
 Item                Value
@@ -441,7 +440,7 @@ Peak window         3,532 to 5,495 ns (1,963 ns, 2,752 ``clk`` cycles)
 Window content      A canvas beat in every cycle, with ``pt_tvalid`` high throughout
 Activity            Simulation of the final netlist without cell delays, so glitch
                     power is left out
-Pins annotated      100% in both runs (228,058 pins in the slice, 374,700 in the top)
+Pins annotated      100% in both runs (228,058 pins in the slice, 375,589 in the top)
 ==================  ===================================================================
 
 11.2 Power of each level
@@ -451,24 +450,24 @@ The power of each level is given in the table below. Figures that rest on
 the abstract SRAM models are marked as estimates.
 
 ==================================  ======================  ======================
-Figure                              ``pfn_slice`` (s08)     ``jacana_pfn`` (t14)
+Figure                              ``pfn_slice`` (s09)     ``jacana_pfn`` (t15)
 ==================================  ======================  ======================
-Total                               104.8 mW (estimate)     875.7 mW (estimate)
-Internal                            55.3 mW (estimate)      25.9 mW
-Switching                           12.3 mW                 11.1 mW
-Leakage                             1.24 mW (estimate)      0.34 mW
-Clock                               6.73 mW                 16.1 mW
-Sequential                          16.2 mW                 17.1 mW
-Combinational                       10.4 mW                 4.15 mW
+Total                               104.8 mW (estimate)     877.5 mW (estimate)
+Internal                            55.3 mW (estimate)      27.3 mW
+Switching                           12.3 mW                 11.3 mW
+Leakage                             1.24 mW (estimate)      0.44 mW
+Clock                               6.73 mW                 16.8 mW
+Sequential                          16.2 mW                 17.5 mW
+Combinational                       10.4 mW                 4.81 mW
 Macro                               71.5 mW (estimate)      838.4 mW (estimate)
-Energy over the window              205.7 nJ (estimate)     1,719 nJ (estimate)
+Energy over the window              205.7 nJ (estimate)     1,722 nJ (estimate)
 ==================================  ======================  ======================
 
 Clock, sequential, combinational and macro power add up to the total.
 Internal, switching and leakage power are the Liberty figures of the level's
 own instances. In the slice they include the SRAM models and leave out the
 36.0 mW added for the nine SRAMs. In the top they cover the top's own cells
-(37.4 mW), and each slice enters the macro power with the 104.8 mW of its
+(39.1 mW), and each slice enters the macro power with the 104.8 mW of its
 own run.
 
 11.3 SRAMs
@@ -486,9 +485,9 @@ Figure                                   Each SRAM   A slice     Block (72)
 =======================================  ==========  ==========  ==========
 Specification, active                    4 mW        36 mW       288 mW
 Specification, idle                      0.2 mW      1.8 mW      14.4 mW
-Liberty model over the window (s08)      3.9 mW      35.5 mW     283.7 mW
+Liberty model over the window (s09)      3.9 mW      35.5 mW     283.7 mW
 Added by sign-off                        4 mW        36 mW       288 mW
-Counted by sign-off (s08)                7.9 mW      71.5 mW     571.7 mW
+Counted by sign-off (s09)                7.9 mW      71.5 mW     571.7 mW
 =======================================  ==========  ==========  ==========
 
 12 Static IR drop
@@ -503,32 +502,34 @@ different places, so it is an upper bound.
 ===========================  ===================  ===================  ==============
 Figure                       VDD                  VSS                  Limit
 ===========================  ===================  ===================  ==============
-Slice, peak (s08)            0.437% (3.06 mV)     0.461% (3.23 mV)     0.6%
-Top, peak (t14)              1.439% (10.07 mV)    1.411% (9.88 mV)     1.8%
-Sum, peak                    1.876% (13.13 mV)    1.873% (13.11 mV)    2.4%
-Sum, 1.25 times peak         2.35% (16.4 mV)      2.34% (16.4 mV)      3% (21.0 mV)
+Slice, peak (s09)            0.437% (3.06 mV)     0.461% (3.23 mV)     0.6%
+Top, peak (t15)              1.404% (9.83 mV)     1.519% (10.63 mV)    1.8%
+Sum, peak                    1.841% (12.89 mV)    1.980% (13.86 mV)    2.4%
+Sum, 1.25 times peak         2.30% (16.1 mV)      2.48% (17.3 mV)      3% (21.0 mV)
 ===========================  ===================  ===================  ==============
 
 The slice's worst point is at its point SRAM ``u_point_buffer/u_point1``.
-The top's worst VDD point is at a clock buffer of the spine near the west
-slice column (252.7, 187.1 um). The maps below show the drop of each rail of
-both levels, drawn from the voltage data of runs t14 and s08.
+The top's worst VDD point is at a buffer of the egress at the east edge
+(895.2, 210.9 um), and its worst VSS point at a clock buffer of the spine
+near the west slice column (250.1, 185.2 um). The maps below show the drop
+of each rail of both levels, drawn from the voltage data of runs t15 and
+s09.
 
 .. image:: images/ir_jacana_pfn_VDD.png
    :width: 600
-   :alt: Static drop of VDD in jacana_pfn, sign-off run t14
+   :alt: Static drop of VDD in jacana_pfn, sign-off run t15
 
 .. image:: images/ir_jacana_pfn_VSS.png
    :width: 600
-   :alt: Static drop of VSS in jacana_pfn, sign-off run t14
+   :alt: Static drop of VSS in jacana_pfn, sign-off run t15
 
 .. image:: images/ir_pfn_slice_VDD.png
    :width: 400
-   :alt: Static drop of VDD in pfn_slice, sign-off run s08
+   :alt: Static drop of VDD in pfn_slice, sign-off run s09
 
 .. image:: images/ir_pfn_slice_VSS.png
    :width: 400
-   :alt: Static drop of VSS in pfn_slice, sign-off run s08
+   :alt: Static drop of VSS in pfn_slice, sign-off run s09
 
 13 Limits of the hand-off
 =========================
@@ -541,23 +542,21 @@ The hand-off has the limits below.
   Each SRAM counts at its model's power plus the active 4 mW, about 7.9 mW
   whether it is accessed or idle, against the specification's 4 mW active
   and 0.2 mW idle.
-* DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s08) and 684
-  of 3,420 in the top (t14). The slice's check took the SRAMs as their LEF
+* DRC ran on a sample of 10 um windows, 71 of 352 in the slice (s09) and 684
+  of 3,420 in the top (t15). The slice's check took the SRAMs as their LEF
   pins. Markers of rules that the kit's stock blocks break too are counted
-  and not judged (44,311 in the slice, 1,156,254 in the top).
+  and not judged (44,311 in the slice, 1,146,730 in the top).
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   to the cells' pins, and the top's trace stops at each slice's pins.
 
 The items below are open.
 
-* Global routing of the top ends without overflow, but 1 track in the
-  spine exceeds the capacity that the layer adjustment leaves (flow run
-  r61). Detailed routing finishes there without a marker.
-* The canvas outputs read -4.8 ps setup against the worst register within
-  1 ps of the mean clock arrival, and flat timing reads -13.6 ps on the same
-  outputs against the flat mean (flow run r61). Sign-off's own reference
-  gives +4.0 ps. An SoC register that takes the canvas stream should be
-  budgeted from the port registers' mean, which the clock table gives.
+* Global routing of the top ends without overflow, but 4 tracks in the
+  spine exceed the capacity that the layer adjustment leaves (flow run
+  r65). Detailed routing finishes there without a marker.
+* ``cv_tready``'s hold reads +7.8 ps in sign-off (run t15) and +5.7 ps
+  against the worst register within 1 ps of the mean clock arrival (flow
+  run r65), under the +8 ps that the next release keeps.
 
 The design itself has the limits below.
 

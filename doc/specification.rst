@@ -769,10 +769,9 @@ stage on the routed slice takes them out, or gives them a smaller cell
 12 ps. It leaves every hop behind a register that launches a path to an
 output port as it is, so no cell on a path through the slice's ports
 changes, and the top is placed and routed against the slice's views from
-before this stage. Sign-off and the hand-off use the final views. A top
-built on the final views moved as a whole, and in four runs (r44 to r47)
-its canvas ports missed their aims against every register near the mean,
-where the top on the earlier views met them but for 0.3 ps of hold. In flow
+before this stage, since the stage's rerouting moves every arc of the
+views by hundredths of a picosecond and a top built on them comes out as
+another layout. Sign-off and the hand-off use the final views. In flow
 run r32 the stage takes out 177 buffers and changes 1,992 cells, and the
 slice's cells come to 8,868 um2, 62.38% of the core with the SRAMs.
 

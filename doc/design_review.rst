@@ -395,8 +395,8 @@ table below.
        that the flow now takes. In run r34 sign-off's worst setup (+12.1 ps)
        is ``cv_tready`` to ready_lane_q[0], which the flow read above +12 ps.
      - Minor
-     - In run r38 the inputs kept the SDC's own reference. The change is
-       not in the design (row J2).
+     - The flow's references of commit 5902478 leave every input delay on
+       the SDC's own reference, as run r38 did.
      - ``port_picks`` (canvas inputs); sign-off setup
    * - K2
      - The westmost near-mean register is not the one that shares the least
@@ -406,20 +406,22 @@ table below.
        same extraction.
      - Minor
      - Run r38 chose the register that shares the fewest tree cells with
-       the outputs' launching registers, near the slow corner's mean. The
-       outputs still read -4.1 ps against the worst pick, because a count
-       over all launching registers does not find the worst pair. The
-       change is not in the design (row J2).
-     - ``port_picks`` (canvas outputs)
+       the outputs' launching registers and read -4.1 ps against the worst
+       pick, because a count over all launching registers does not find
+       the worst pair. Commit 5902478 takes each side's candidates at its
+       own corner's mean and ranks them by the arrival of the net at which
+       each one's clock path joins the launching registers' paths. On run
+       r61's layout it picked the worst registers of ``port_picks``.
+     - ``port_picks`` (canvas outputs), run r65
    * - K3
      - One reference serves setup and hold, so hold is also repaired
        against the far register. The canvas output cones carry 1,436 hold
        buffers in r34 against 302 in r33, for 1 ps more hold, and two of
        them sit on the worst setup paths.
      - Minor
-     - Not made. Hold at the canvas outputs is also judged against every
-       reference, so repairing it against the SDC's own would miss the hold
-       aim at the others.
+     - Since commit 5902478 setup and hold each have their own reference:
+       hold counts from the latest of the least-sharing registers at FF.
+       Run r65 has 35,210 hold buffers in the top, against 38,340 in r61.
      - ``port_picks``; hold buffer count of the top
    * - K4
      - The change's comment said that sign-off's canvas slack moves by
